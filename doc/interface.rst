@@ -1,0 +1,420 @@
+Aquifer-TF interface
+====================
+
+The fitter has three interfaces: the candidate input from the track finder and
+the track output to the trigger, both on ``core_clk``, and a register port on
+``reg_clk`` through which firmware loads the calibration tables and controls
+the block. Scan and test pins complete the port list. Arithmetic and number
+formats are those of the specification (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 137 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``cand_valid``
+     - in
+     - 1
+     - core_clk
+     - west
+     - a candidate is on ``cand_data``
+   * - ``cand_data``
+     - in
+     - 232
+     - core_clk
+     - west
+     - candidate word
+   * - ``trk_valid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - a track is on ``trk_data``
+   * - ``trk_data``
+     - out
+     - 104
+     - core_clk
+     - east
+     - track word
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 20 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register-domain reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - north
+     - request, held until ``reg_ack``
+   * - ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - north
+     - write when high
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg_clk
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - north
+     - acknowledge
+   * - ``reg_err``
+     - out
+     - 1
+     - reg_clk
+     - north
+     - error, valid with ``reg_ack``
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - north
+     - read data, valid with ``reg_ack``
+   * - ``scan_clk0`` to ``scan_clk3``
+     - in
+     - 1 each
+     -
+     - north
+     - scan clocks of groups 0 to 3
+   * - ``scan_in``
+     - in
+     - 32
+     - scan_clkN
+     - north
+     - chain inputs; chains 8g to 8g+7 form group g
+   * - ``scan_out``
+     - out
+     - 32
+     - scan_clkN
+     - north
+     - chain outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - north
+     - shift when high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - scan clocks and pin resets in use when high
+
+Candidate word
+--------------
+
+A candidate is taken when ``cand_valid`` is high at a rising edge of
+``core_clk``. There is no backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[24s+7 : 24s]``
+     - segment ID of superlayer ``s`` (``s = 0 .. 8``), address of its geometry table
+   * - ``[24s+15 : 24s+8]``
+     - hit pattern of superlayer ``s``, address of its LR table
+   * - ``[24s+23 : 24s+16]``
+     - drift time of superlayer ``s``, address of its drift table
+   * - ``[224:216]``
+     - hit mask, bit ``s`` set when superlayer ``s`` has a hit
+   * - ``[231:225]``
+     - tag, returned with the track
+
+Superlayers 0, 2, 4, 6 and 8 are axial, 1, 3, 5 and 7 stereo.
+
+A candidate is accepted when the fitter is enabled, BIST is not running or
+pending, and no candidate was accepted in the five cycles before it. Any other
+candidate is dropped and counted in ``DROPPED``. A dropped candidate has no
+effect on the candidates in flight.
+
+Track word
+----------
+
+Every accepted candidate gives exactly one track, with ``trk_valid`` high for
+one cycle, 54 cycles after the candidate was taken. Tracks leave in the order
+of their candidates. ``trk_data`` holds its last value while ``trk_valid`` is
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - ``[6:0]``
+     - tag
+     - as received
+   * - ``[15:7]``
+     - hit mask
+     - as received
+   * - ``[31:16]``
+     - curvature ``kappa``
+     - signed, LSB ``2**-18`` 1/cm, positive for a centre on the left of the
+       track direction
+   * - ``[47:32]``
+     - ``phi0``
+     - signed, LSB ``2**-14`` rad from the quadrant centre
+   * - ``[63:48]``
+     - ``z0``
+     - signed, LSB 1/16 cm
+   * - ``[79:64]``
+     - cot theta
+     - signed, LSB ``2**-14``
+   * - ``[91:80]``
+     - 2D residual
+     - unsigned, saturates at 4094; 4095 marks a degenerate circle
+   * - ``[103:92]``
+     - 3D residual
+     - unsigned, saturates at 4094; 4095 marks a degenerate line fit
+
+A circle is degenerate with fewer than two axial hits or a determinant below
+``D_MIN``; its curvature and ``phi0`` are then zero. The line fit is degenerate
+when the circle is, with fewer than two stereo hits, or with a determinant
+below ``D_MIN``; ``z0`` and cot theta are then zero. Results that do not fit
+their field saturate.
+
+Register port
+-------------
+
+The port uses a four-phase handshake on ``reg_clk``. The master drives
+``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, and holds all
+four until it sees ``reg_ack``. The block raises ``reg_ack`` with ``reg_err``
+and, for a read, ``reg_rdata``. The master then drops ``reg_req`` and the block
+drops ``reg_ack``. The next request may start once ``reg_ack`` is low.
+``reg_rdata`` and ``reg_err`` are valid only while ``reg_ack`` is high.
+
+A table access takes about 0.5 to 0.8 us: two synchronizers each way and up to
+seven core cycles for the access itself.
+
+``reg_err`` is set, and nothing changes, for an unmapped address, a write to a
+read-only register, a table access while BIST is pending or running, and a
+write of ``CTRL`` while BIST is pending or running.
+
+Address map
+-----------
+
+Addresses are 16-bit word addresses. Each access moves 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - ``[15:12]``
+     - kind: 0 LR, 1 drift, 2 geometry, 3 arc length, 4 control; others unmapped
+   * - ``[11:9]``
+     - table: LR 0 to 2, drift 0 to 4, geometry 0 to 4, arc 0, control 0; others unmapped
+   * - ``[8]``
+     - half of a geometry word (0: bits 31:0, 1: bits 63:32); must be 0 for other kinds
+   * - ``[7:0]``
+     - entry
+
+.. list-table:: Tables
+   :header-rows: 1
+
+   * - Kind, table
+     - Macro
+     - Address of the entry
+     - Fields of the 32-bit data
+   * - LR 0
+     - ``u_lr0``
+     - hit pattern
+     - ``[3:0]`` SL0, ``[7:4]`` SL2, ``[11:8]`` SL4, ``[15:12]`` SL6
+   * - LR 1
+     - ``u_lr1``
+     - hit pattern
+     - ``[3:0]`` SL8, ``[15:4]`` unused
+   * - LR 2
+     - ``u_lr2``
+     - hit pattern
+     - ``[3:0]`` SL1, ``[7:4]`` SL3, ``[11:8]`` SL5, ``[15:12]`` SL7
+   * - drift 0 to 4
+     - ``u_drift0`` to ``u_drift4``
+     - drift time
+     - ``[15:0]`` first, ``[31:16]`` second superlayer of (0, 2), (4, 6), (8, -),
+       (1, 3), (5, 7)
+   * - geometry 0 to 4, half 0
+     - ``u_geom0`` to ``u_geom4``
+     - segment ID
+     - first superlayer of the pair: axial ``[15:0]`` u, ``[31:16]`` v;
+       stereo ``[15:0]`` phi at z = 0, ``[31:16]`` kz
+   * - geometry 0 to 4, half 1
+     - same
+     - segment ID
+     - second superlayer of the pair, same fields
+   * - arc
+     - ``u_arc``
+     - curvature code
+     - ``[7:0]`` SL1, ``[15:8]`` SL3, ``[23:16]`` SL5, ``[31:24]`` SL7
+
+An LR field holds the weight code in bits 1:0 (weight 1, 2, 4 or 8) and the
+left flag in bit 2; bit 3 is ignored. LR words are 16 bits: bits 31:16 of a
+write are ignored and read as zero. Unused fields are stored and read back
+like the others. Table contents are undefined at power-up and survive both
+resets; BIST overwrites them.
+
+Control page
+------------
+
+Kind 4, table 0, half 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4154_4601
+     - identification
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0: fitter enable
+   * - 0x02
+     - ``DROPPED``
+     - RW
+     - 0
+     - bits 15:0: dropped candidates, saturating at 0xFFFF; any write clears it
+   * - 0x03
+     - ``BIST_CTRL``
+     - RW
+     - 0
+     - bit 0: start (write 1; reads 0); bit 1: invert the expected data
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0: BIST busy (pending or running); bit 1: BIST done; bit 2: BIST
+       failed (any macro); bit 3: a candidate is in flight
+   * - 0x05
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - bit ``n`` set when macro ``n`` failed: 0 ``u_lr0``, 1 ``u_lr1``,
+       2 ``u_lr2``, 3 to 7 ``u_drift0`` to ``u_drift4``, 8 to 12 ``u_geom0``
+       to ``u_geom4``, 13 ``u_arc``
+   * - 0x06
+     - ``WIDTH``
+     - RO
+     - ``FIT_WIDTH``
+     - datapath width
+
+Other entries of the control page are unmapped. Unused bits read as zero.
+
+A write of 1 to ``BIST_CTRL`` bit 0 while BIST is idle starts BIST: the fitter
+enable clears, ``STATUS`` shows busy, and the done, failed and result bits
+clear. While BIST is busy a start is ignored. When the last accepted candidate
+has left the pipeline the macros switch to their BIST ports and March C- runs.
+At the end the macros return to their functional ports, busy clears and done
+sets. The tables then hold the last March data, so firmware reloads them
+before setting the enable again.
+
+Ordering and collisions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - register access to a table that the datapath reads in the same cycle
+     - the datapath read goes first; the register access takes the first
+       free cycle of that macro, at most four cycles later
+   * - register write of an entry that candidates read
+     - a candidate whose read of that table comes after the write sees the
+       new value; one whose read comes before sees the old value. The two
+       never share a cycle
+   * - candidate less than six cycles after the last accepted one
+     - dropped and counted
+   * - candidate while the fitter is disabled, or BIST is pending or running
+     - dropped and counted
+   * - table access while BIST is pending or running
+     - ``reg_err``, no effect
+   * - ``CTRL`` write while BIST is pending or running
+     - ``reg_err``, no effect
+   * - start while BIST is busy
+     - ignored, acknowledged without error
+   * - enable cleared while candidates are in flight
+     - the candidates in flight complete; later ones are dropped
+
+Resets
+------
+
+Each reset acts on its own domain only. Both must be held low for at least
+four cycles of their own clock while that clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` low
+     - candidates in flight are lost and no track leaves; the enable, the
+       dropped counter and BIST clear (a BIST in progress stops, the tables
+       are then undefined); table contents are kept
+   * - ``core_rst_n`` low with an access already served by the core
+     - the access completes with its data and ``reg_ack`` rises, even while
+       the core is in reset; the request is not served a second time
+   * - ``core_rst_n`` low with an access not yet served
+     - no acknowledge while the core is in reset; a request still held when
+       the core leaves reset is then served once
+   * - first core cycle after ``core_rst_n`` release
+     - a candidate may be taken once the release has passed the
+       synchronizer (three ``core_clk`` edges); the enable is off, so it is
+       dropped and counted
+   * - ``reg_rst_n`` low
+     - ``reg_ack`` falls and a request in progress is dropped on the register
+       side; the core finishes an access it has already begun, with the
+       address and data that it was given, and releases its half of the
+       handshake
+   * - first ``reg_clk`` cycle after ``reg_rst_n`` release
+     - a request is taken once the release has passed the synchronizer and
+       the core's half of the handshake is idle
