@@ -173,7 +173,9 @@ Track word
 ----------
 
 Every accepted candidate gives exactly one track, with ``trk_valid`` high for
-one cycle, 54 cycles after the candidate was taken. Tracks leave in the order
+one cycle. The output register that drives ``trk_valid`` loads at the 54th
+``core_clk`` edge after the edge that took the candidate into the input
+register, for every candidate. Tracks leave in the order
 of their candidates. ``trk_data`` holds its last value while ``trk_valid`` is
 low.
 
