@@ -113,25 +113,29 @@ superlayer the table unit reads:
 Axial hit position (wire-position correction and conformal coordinates, a
 first-order rotation by the drift angle)::
 
-    u = sat(rs(g[15:0])  - ((rs(g[31:16]) * delta) >>> (W-2)), W)
-    v = sat(rs(g[31:16]) + ((rs(g[15:0])  * delta) >>> (W-2)), W)
+    u = sat(rs(g[15:0])  - ((rs(g[31:16]) * delta + H) >>> (W-2)), W)
+    v = sat(rs(g[31:16]) + ((rs(g[15:0])  * delta + H) >>> (W-2)), W)
+
+``H = 2**(W-3)`` rounds the product to the nearest LSB. Every scaled product
+below that feeds a result is rounded the same way, because truncation alone
+biased the curvature by about two LSB in trials of the reference model.
 
 Normal equations
 ----------------
 
-Both fits accumulate six sums over the hits that are present, each ``2W`` bits
-wide. For a hit with coordinates ``(x, y)`` and weight code ``k``::
+Both fits accumulate five sums over the hits that are present, each ``2W``
+bits wide. For a hit with coordinates ``(x, y)`` and weight code ``k``::
 
     S0  += 1 << k
     Sx  += x << k
     Sy  += y << k
     Sxx += (x * x << k) >>> 5
     Sxy += (x * y << k) >>> 5
-    Syy += (y * y << k) >>> 5
 
 Each term is shifted before it is added. With at most five hits of weight 8 and
 ``|x|, |y| <= 2**(W-1)`` no sum overflows ``2W`` bits. The circle uses
-``(x, y) = (u, v)``, the line ``(x, y) = (s, z)``.
+``(x, y) = (u, v)``, the line ``(x, y) = (s, z)``. The hits themselves are
+kept until the fit is solved, for the residual.
 
 The accumulator is the one loop of the datapath. Its operand select (load the
 first hit, add the later ones, zero for an absent hit) comes straight from
@@ -168,14 +172,23 @@ below its leading one, and one Newton step follows::
     q   = (2**(2W+1) - t) >> W
     r   = min((r0 * q) >> W, 2**(W+1))
 
-Parameters and residual::
+Parameters::
 
-    a    = sat((na * r) >>> (W+2), W)
-    b    = sat((nb * r) >>> (2W), W)
-    chi  = Syy - ((a * Sxy) >>> (W-2)) - ((b * Sy) >>> 5)
-    chi  = max(chi, 0)
+    a    = sat((na * r + 2**(W+1)) >>> (W+2), W)
+    b    = sat((nb * r + 2**(2W-1)) >>> (2W), W)
 
 ``a`` has ``W-2`` fraction bits; ``b`` has the units of ``y``.
+
+The residual is summed over the hits that are present, after the solve::
+
+    e    = y - ((a * x + H) >>> (W-2)) - b
+    chi  = sum of (sat(E(e), 12) ** 2) << k
+
+``E`` scales ``e`` to the field: for the line fit ``E(e) = e``; for the circle
+``E(e) = e >>> (W-16)`` when ``W >= 16`` and ``e << (16-W)`` otherwise. The
+short form ``Syy - a*Sxy - b*Sy`` was dropped because it is exact only at the
+exact solution: with ``a`` and ``b`` rounded to ``W`` bits its error is larger
+than the residual itself.
 
 Circle
 ------
@@ -205,9 +218,8 @@ Results::
 
     phi0   = sat(Z, W)
     cosphi = P
-    kappa  = sat((c * cosphi) >>> (W-3), W)
-    res2d  = min(4094, chi >>> (2W-32))     for W >= 16
-    res2d  = min(4094, chi << (32-2W))      for W < 16
+    kappa  = sat((c * cosphi + 2**(W-4)) >>> (W-3), W)
+    res2d  = min(4094, chi)
 
 ``kappa`` is signed. A degenerate circle gives ``kappa = phi0 = 0`` and
 ``res2d = 4095``.
@@ -227,8 +239,8 @@ The circle's azimuth at stereo superlayer ``j`` is
 angle proportional to ``z``::
 
     phih = rs(g[15:0]) + delta
-    dphi = phih - phi0 - ((kappa * s[j]) >>> 9)
-    z[j] = sat((dphi * kz) >>> (W-2), W)
+    dphi = phih - phi0 - ((kappa * s[j] + 2**8) >>> 9)
+    z[j] = sat((dphi * kz + H) >>> (W-2), W)
 
 Line fit
 --------
@@ -236,7 +248,7 @@ Line fit
 The line fit runs the line solve on the stereo sums with ``x = s`` and
 ``y = z``, which gives cot theta (``a``) and ``z0`` (``b``)::
 
-    res3d = min(4094, chi)
+    res3d = min(4094, chi >> 4)
 
 The line fit is degenerate when the circle is degenerate, when it has fewer
 than two stereo hits, or when its ``D < 16``. It then gives
@@ -308,30 +320,34 @@ pipeline, which tells every stage when its candidate is present.
      - stereo unit
      - arc word and stereo read data of hit ``j`` at ``32+j``; ``s[j]`` formed
        and ``kappa*s[j]`` issued at ``32+j``; ``phih - phi0`` at ``34+j``;
-       ``dphi`` at ``35+j``; ``dphi*kz`` issued at ``35+j``, ``z[j]`` at ``37+j``;
-       ``s*s`` issued at ``32+j``; ``z*z`` and ``s*z`` issued at ``37+j``;
-       ``s`` sums at 38, ``z`` sums at 43
+       ``dphi`` at ``35+j``; ``dphi*kz`` issued at ``35+j``, ``z[j]`` at ``37+j``
+       (also kept with ``s[j]`` for the residual); ``s*s`` issued at ``32+j``;
+       ``s*z`` issued at ``37+j``; ``s`` sums at 38, ``z`` sums at 43
    * - 38 to 48
      - line fit
-     - ``S0*Sss`` and ``Ss*Ss`` (determinant multipliers) issued at 38; ``D`` at 41,
-       ``dn`` at 43; seed at 44; ``dn*r0`` issued at 44, ``r0*q`` at 46, ``r`` at 48
-   * - 43 to 49
+     - ``S0*Sss`` and ``Ss*Ss`` (determinant multipliers) issued at 38; ``D`` at 40,
+       bit length and normalization in one stage, ``dn`` at 42; seed at 43;
+       ``dn*r0`` issued at 43, ``r0*q`` at 45, ``r`` at 47
+   * - 43 to 48
      - line fit
      - ``S0*Ssz`` and ``Ss*Sz`` issued at 43, ``Sss*Sz`` at 44, ``Ss*Ssz`` at 45
-       (moment multiplier); ``na`` at 47, ``nb`` at 49
-   * - 48 to 53
+       (moment multiplier); ``na`` at 47, ``nb`` at 48
+   * - 47 to 53
      - line fit
-     - ``na*r`` issued at 48 (cot theta at 50), ``nb*r`` at 49 (``z0`` at 51),
-       both on the reciprocal multiplier; ``a*Ssz`` at 50 and ``b*Sz`` at 51 on
-       the result multiplier; ``chi`` formed in cycle 53
+     - ``na*r`` issued at 47 (cot theta at 49), ``nb*r`` at 48 (``z0`` at 50),
+       both on the reciprocal multiplier; residual in four lanes, one per stereo
+       hit: ``a*s[j]`` issued at 49, ``e`` at 52, ``e*e`` (12 bits, one stage)
+       at 53, ``chi`` summed in cycle 53
    * - 54
      - output
      - output register (``trk_valid``, ``trk_data``)
 
 A multiplier may serve one candidate several times, but only within six
 consecutive cycles, because the next candidate can arrive six or more cycles
-later, at any spacing. That is why each solver has separate moment,
-reciprocal and result multipliers. A value that is in a register at cycle
+later, at any spacing. That is why each solver has separate moment and
+reciprocal multipliers, and why the line fit computes its residual in four
+lanes at once: a serial replay would end two cycles after the output
+register. A value that is in a register at cycle
 ``t`` can be the operand of a multiply issued at ``t``; simple steps after a
 product (shift, saturation, the subtraction that forms ``q``) may share the
 product's second stage.
