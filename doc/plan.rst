@@ -291,8 +291,9 @@ pipeline, which tells every stage when its candidate is present.
    * - 4 to 13
      - axial unit
      - read data of hit ``h`` at ``4+h``; rotation products issued at ``4+h``,
-       ``u`` and ``v`` at ``6+h``; ``u*u``, ``u*v``, ``v*v`` issued at ``6+h``,
-       terms at ``8+h``; sums after hit ``h`` at ``9+h``, all six at 13
+       ``u`` and ``v`` at ``6+h`` (also sent to the circle solver's hit ring);
+       ``u*u`` and ``u*v`` issued at ``6+h``, terms at ``8+h``; sums after hit
+       ``h`` at ``9+h``, all five at 13
    * - 14 to 21
      - circle solver
      - sums registered at 14; ``S0*Sxx``, ``S0*Sxy`` (small multipliers) and
@@ -307,10 +308,11 @@ pipeline, which tells every stage when its candidate is present.
      - reciprocal multiplier: seed at 20, ``dn*r0`` issued at 20 (``q`` at 22),
        ``r0*q`` at 22 (``r`` at 24), ``nb*r`` at 24 (``c`` at 26), ``na*r`` at 25
        (``m`` at 27)
-   * - 26 to 32
+   * - 26 to 37
      - circle solver
-     - result multiplier: ``c*cos(phi0)`` issued at 27 (``kappa`` at 29),
-       ``c*Sy`` at 27 and ``m*Sxy`` at 28; ``chi`` at 31, ``res2d`` at 32
+     - ``c*cos(phi0)`` issued at 27 (``kappa`` at 29); residual replay of hit
+       ``i`` from the hit ring: ``m*u`` issued at ``27+i``, ``e`` at ``30+i``,
+       ``e*e`` (12 bits, one stage) at ``31+i``, ``chi`` at 36, ``res2d`` at 37
    * - 29 to 32
      - table unit
      - stereo hit ``j`` (superlayer ``2j+1``) addresses its LR, drift and
@@ -354,7 +356,7 @@ product's second stage.
 
 The stereo fields of a candidate (4 x 24 bits) wait in a slot ring of ten
 entries from cycle 1 until their reads at cycles 29 to 32. Tag and hit mask,
-and the circle results from cycle 32 on, travel in rings of the same kind to
+and the circle results (from cycles 30 and 37), travel in rings of the same kind to
 the output unit. A ring's read pointer advances whenever its reading stage sees
 a valid candidate, so the rings need no per-stage copies of their contents.
 Ten entries cover 54 cycles at one candidate every six cycles.
