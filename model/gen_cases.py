@@ -592,6 +592,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     write_table_file(os.path.join(arguments.out, "tables_load.hex"), writes)
     write_table_file(os.path.join(arguments.out, "tables_update.hex"), update)
+    write_lines(os.path.join(arguments.out, "width.hex"), [f"{width:08X}"])
     for run in RUNS:
         write_run(arguments.out, run, runs[run], tracks[run])
 

@@ -2,7 +2,7 @@
 module aquifer_tf
   import tf_pkg::*;
 #(
-  parameter int FIT_WIDTH = 16
+  parameter int FIT_WIDTH = 14
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

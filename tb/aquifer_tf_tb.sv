@@ -463,6 +463,18 @@ module aquifer_tf_tb;
       fail($sformatf("read of %04h gave reg_err", address));
   endtask
 
+  // The cases are generated for one datapath width, which WIDTH must report.
+  logic [31:0] case_width [1];
+
+  task automatic load_width();
+    case_width[0] = '1;
+    $readmemh("tests/cases/width.hex", case_width);
+    if (case_width[0] == '1) begin
+      fail("tests/cases/width.hex is missing");
+      finish_run();
+    end
+  endtask
+
   task automatic reg_read_check(input logic [15:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
     reg_read(address, data);
@@ -788,7 +800,8 @@ module aquifer_tf_tb;
   // REGISTER RUN
   task automatic check_control_reset();
     reg_read_check(ID, ID_VALUE, "ID");
-    reg_read_check(WIDTH, 32'd16, "WIDTH");
+    load_width();
+    reg_read_check(WIDTH, case_width[0], "WIDTH");
     reg_read_check(CTRL, 32'h0, "CTRL after reset");
     reg_read_check(DROPPED, 32'h0, "DROPPED after reset");
     reg_read_check(BIST_CTRL, 32'h0, "BIST_CTRL after reset");
@@ -875,7 +888,7 @@ module aquifer_tf_tb;
     foreach (witness[i])
       reg_read_check(witness[i], witness_value[i], "after refused accesses");
     reg_read_check(ID, ID_VALUE, "ID after refused write");
-    reg_read_check(WIDTH, 32'd16, "WIDTH after refused write");
+    reg_read_check(WIDTH, case_width[0], "WIDTH after refused write");
     reg_read_check(STATUS, 32'h0, "STATUS after refused write");
     reg_read_check(BIST_RESULT, 32'h0, "BIST_RESULT after refused write");
   endtask
