@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db [file join $build pdn.odb]
+read_sdc [file join $root constraints func.sdc]
+source [file join $kit setRC.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The clock multiplexers are sg13g2_mux2_2, and barring sg13g2_mux2_1 keeps repair from shrinking them.
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1]
+
+# GLOBAL PLACEMENT
+# A first pass without pins places the logic, then the pins are ordered within their regions
+# against it and the logic is placed again.
+set density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $density
+source [file join [file dirname [info script]] pins.tcl]
+
+# Synthesis leaves one tie cell of each kind for the whole design. Each load gets its own
+# beside it before the timed placement sees an 8,000-pin net.
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+global_placement -density $density -timing_driven -routability_driven
+
+# PORT BUFFERS
+# buffer_ports leaves out the clock ports. Those that feed more than one clock multiplexer get
+# a buffer of their own, so that every switching port meets a single buffer.
+buffer_ports -inputs -outputs
+foreach port {core_clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+    if {[llength [get_pins -of_objects [get_nets $port] -filter "direction == input"]] > 1} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_fanout
+    }
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
+
+write_db $::env(OUTPUT)
