@@ -96,7 +96,9 @@ First review
    * - R12
      - VDD and VSS edge buses on TopMetal1 must cross each other.
      - medium
-     - Per-tap combs, straps sized for feeding from one end.
+     - The edge buses are on Metal5, under the TopMetal1 straps, as one ring
+       per net in the die margin, so no bar crosses the other net and every
+       strap is fed at both ends. Taps at the strap ends.
      - sign-off ``ir`` over the ten taps; IR script for the MBIST and shift loads
 
 Second review

@@ -559,10 +559,15 @@ Power
 VDD and VSS each enter at five taps from the chip's TopMetal2 on the north and
 south edges, interleaved: VDD at 1/6, 1/2 and 5/6 of the width on the north
 edge and at 1/3 and 2/3 on the south edge, VSS the reverse. Vertical TopMetal1
-straps cross the die. At each edge every tap feeds a comb of its own net's
-straps through a TopMetal1 bar, so a strap may be fed from one end only, and
-the grid is sized for that. Metal5 straps run over the macros to their Metal4
-supply stripes, and Metal1 follows the rows.
+straps (10 um on a 50 um pitch, alternating nets) cross the core. Each net has
+a 20 um ring in the die margin, on Metal5 along the north and south edges and
+on TopMetal1 along the east and west edges, so the straps of one net pass over
+the other net's Metal5 bus without meeting it, and every strap is fed at both
+ends. A tap is the end of the strap of its net nearest its position. A
+TopMetal1 bar along the edge, against the layer's direction, was tried first
+and reported unconnected by the grid check, which is why the edge buses are on
+Metal5. Metal5 straps run over the macros to their Metal4 supply stripes, and
+Metal1 follows the rows.
 
 The static drop budget is 2 % at 1.25 times each mode's heaviest load, which is
 1.6 % (19.2 mV at 1.2 V) at the load itself. The functional load is every slot

@@ -27,6 +27,7 @@ TIMES_PER_TABLE = 32
 # LEFT-RIGHT PATTERNS
 LEFT_PATTERNS = (0x01, 0x03, 0x8B, 0x1F)
 RIGHT_PATTERNS = (0x02, 0x06, 0x8E, 0x3C)
+WEIGHT_PATTERNS = 0x20  # 0x20 to 0x27 give weight code bits 2:1 in every superlayer
 
 # TRACK BUNDLES
 BUNDLES = 19
@@ -41,8 +42,13 @@ COT_JITTER = 0.01
 SPECIAL_WIRE = 0
 SPECIAL_UV = {0: (8000, -1500), 2: (8000, -1500), 4: (8006, 700), 6: (8024, -300)}
 
+# RESIDUAL CARRIES
+CARRY_BITS = 4  # bits of a stereo term below the LSB of the 3D residual field
+CARRY_TRIALS = 20000
+
 RUNS = ("workload", "random", "close", "degenerate", "update")
-SEEDS = {"bundles": 11, "workload": 101, "random": 102, "close": 103, "degenerate": 104, "update": 105}
+SEEDS = {"bundles": 11, "workload": 101, "random": 102, "close": 103, "degenerate": 104, "update": 105,
+         "carries": 106}
 
 
 def wire_azimuth(wire):
@@ -63,6 +69,8 @@ def popcount(value):
 
 def lr_field(superlayer, pattern):
     code = min(3, popcount(pattern) // 2 + superlayer % 3)
+    if pattern >> 3 == WEIGHT_PATTERNS >> 3:
+        code = pattern >> 1 & 3
     left = pattern & 1
     return ((pattern >> 7) << 3) | (left << 2) | code
 
@@ -266,6 +274,49 @@ def run_random(rng, bundles):
         candidates.append(Candidate(track, digitize(rng, track), mask, spacing - 1))
     fill_absent(rng, candidates)
     return candidates
+
+
+def stereo_terms(candidate, tables, width):
+    """The weighted square of each stereo error, as the line fit sums them."""
+    result = model.fit_candidate(candidate.word(), tables, width)
+    if not result["ok3d"]:
+        return []
+    arc_word = tables["arc"][result["arc_code"]]
+    terms = []
+    for j, superlayer in enumerate(model.STEREO):
+        code = model.hit_fields(tables, superlayer, candidate.segment[superlayer], candidate.pattern[superlayer],
+                                candidate.time[superlayer], width)[0]
+        point = (model.STEREO_RADIUS[j] + ((arc_word >> (8 * j)) & 0xFF), result["z"][j], code)
+        terms.append(model.residual([point], result["cot"], result["z0"], width, model.line_scale))
+    return terms
+
+
+def carried_bits(terms):
+    """Lane and bit of every term bit whose loss would change the 3D residual field."""
+    chi = sum(terms)
+    field = min(model.RESIDUAL_MAX, chi >> 4)
+    return {(lane, bit) for lane, term in enumerate(terms) for bit in range(CARRY_BITS)
+            if term >> bit & 1 and min(model.RESIDUAL_MAX, (chi - (1 << bit)) >> 4) != field}
+
+
+def residual_carries(rng, bundles, tables, width):
+    """Nine-hit candidates with a random weight on each stereo hit. A candidate is kept when a low
+    bit of one of its stereo terms, not yet covered, carries into the 3D residual field."""
+    wanted = {(lane, bit) for lane in range(len(model.STEREO)) for bit in range(CARRY_BITS)}
+    candidates = []
+    for _ in range(CARRY_TRIALS):
+        track = jitter(rng, rng.choice(bundles))
+        candidate = Candidate(track, digitize(rng, track), 0x1FF, rng.randint(6, 9) - 1)
+        for superlayer in model.STEREO:
+            left = candidate.pattern[superlayer] & 1
+            candidate.pattern[superlayer] = WEIGHT_PATTERNS | rng.randrange(4) << 1 | left
+        carried = carried_bits(stereo_terms(candidate, tables, width)) & wanted
+        if carried:
+            wanted -= carried
+            candidates.append(candidate)
+        if not wanted:
+            return candidates
+    raise RuntimeError(f"no carry case found for lane and bit {sorted(wanted)}")
 
 
 def run_close(rng, bundles):
@@ -549,6 +600,8 @@ def main():
     runs = {}
     for run in RUNS:
         candidates = GENERATORS[run](random.Random(SEEDS[run]), bundles)
+        if run == "random":
+            candidates += residual_carries(random.Random(SEEDS["carries"]), bundles, full, width)
         flags = model.accept_stream([c.gap for c in candidates])
         for index, (candidate, flag) in enumerate(zip(candidates, flags)):
             candidate.tag = index & 0x7F

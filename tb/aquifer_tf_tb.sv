@@ -67,6 +67,7 @@ module aquifer_tf_tb;
   localparam int          LOOSE         = 1;   // tag, mask and timing only
   localparam int          DROP          = 2;   // no track expected
   localparam int          REG_TIMEOUT   = 400; // reg_clk cycles
+  localparam int          HOLD_CYCLES   = 8;   // reg_clk cycles of reg_req after reg_ack
   localparam real         REG_PERIOD    = 50.0;
   localparam logic [15:0] ID            = 16'h4000;
   localparam logic [15:0] CTRL          = 16'h4001;
@@ -110,6 +111,7 @@ module aquifer_tf_tb;
   logic [103:0] hold_value = '0;
   int           tracks_received = 0;
   int           presented = 0;
+  int unsigned  drop_edges [$];     // input edges of candidates sent to be dropped
   int           expected_drops = 0;
   int           latency_min = 0;
   int           latency_max = 0;
@@ -403,7 +405,8 @@ module aquifer_tf_tb;
 
   // REGISTER MASTER
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata, output logic err, input bit start_now = 1'b0);
+                            output logic [31:0] rdata, output logic err, input bit start_now = 1'b0,
+                            input int hold = 0);
     int waited;
     if (!start_now)
       @(negedge reg_clk);
@@ -429,6 +432,16 @@ module aquifer_tf_tb;
     ack_core_edge = core_edge;
     rdata = reg_rdata;
     err = reg_err;
+
+    // The master may keep the request up after reg_ack, and the answer must hold until it drops.
+    for (int n = 0; n < hold; n++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1 || reg_err !== err || (!write && reg_rdata !== rdata)) begin
+        fail($sformatf("request for %04h held %0d reg_clk cycles after reg_ack: ack %b err %b rdata %08h, was err %b rdata %08h",
+                       address, n + 1, reg_ack, reg_err, reg_rdata, err, rdata));
+        break;
+      end
+    end
 
     reg_req = 1'b0;
     reg_addr = ~address;
@@ -559,6 +572,27 @@ module aquifer_tf_tb;
       expected_drops++;
     end
   endtask
+
+  // A candidate in every cycle, each with new data, until stopped.
+  task automatic drive_drops();
+    drop_edges.delete();
+    while (!traffic_stop) begin
+      @(negedge core_clk);
+      cand_valid = 1'b1;
+      cand_data = ~cand_data;
+      drop_edges.push_back(core_edge + 1);
+    end
+    idle_cycle();
+  endtask
+
+  function automatic int drops_after(input int unsigned edge_number);
+    int count;
+    count = 0;
+    foreach (drop_edges[i])
+      if (drop_edges[i] > edge_number)
+        count++;
+    return count;
+  endfunction
 
   // Lines are presented with the gaps of the file. With wrap set the stream
   // starts over after an idle slot, which keeps the model's accept flags valid.
@@ -920,6 +954,46 @@ module aquifer_tf_tb;
     check_dropped(0, "after a write of DROPPED");
   endtask
 
+  // Requests held long after reg_ack while every candidate is dropped. A held
+  // access is served once, so the clear of DROPPED acts between the request
+  // and its reg_ack, and every drop after that reg_ack is counted.
+  task automatic held_requests();
+    logic [31:0] value;
+    logic err;
+    int unsigned request_edge;
+    int unsigned ack_edge;
+    int least;
+    int most;
+
+    traffic_stop = 1'b0;
+    fork
+      drive_drops();
+      begin
+        repeat (2 * SLOT_CYCLES) @(negedge core_clk);
+        reg_access(1'b0, DROPPED, 32'h0, value, err, 1'b0, HOLD_CYCLES);
+        if (err !== 1'b0)
+          fail("held read of DROPPED gave reg_err");
+        reg_access(1'b1, DROPPED, 32'h0, value, err, 1'b0, HOLD_CYCLES);
+        if (err !== 1'b0)
+          fail("held clear of DROPPED gave reg_err");
+        request_edge = req_core_edge;
+        ack_edge = ack_core_edge;
+        repeat (2 * SLOT_CYCLES) @(negedge core_clk);
+        traffic_stop = 1'b1;
+      end
+    join
+    repeat (SLOT_CYCLES) @(negedge core_clk);
+
+    least = drops_after(ack_edge);
+    most = drops_after(request_edge);
+    reg_read(DROPPED, value);
+    if (int'(value) < least || int'(value) > most)
+      fail($sformatf("DROPPED %0d after a held clear, expected %0d to %0d (drops after its reg_ack, after its request)",
+                     value, least, most));
+    $display("regs: held clear of DROPPED, %0d counted of %0d candidates after the request", value, most);
+    reg_write(DROPPED, 32'h0);
+  endtask
+
   task automatic run_regs();
     bit used [19][256];
     logic [15:0] addresses [$];
@@ -935,6 +1009,7 @@ module aquifer_tf_tb;
     table_write_read_all("no traffic");
     unmapped_accesses();
     control_accesses();
+    held_requests();
     stop_on_error();
 
     load_tables(0);
@@ -1123,6 +1198,7 @@ module aquifer_tf_tb;
         core_reset_release();
         cand_valid = 1'b1;
         cand_data = word[231:0];
+        @(posedge core_clk);
         @(negedge core_clk);
         cand_valid = 1'b0;
         @(negedge core_clk);
