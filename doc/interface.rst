@@ -225,7 +225,8 @@ The port uses a four-phase handshake on ``reg_clk``. The master drives
 four until it sees ``reg_ack``. The block raises ``reg_ack`` with ``reg_err``
 and, for a read, ``reg_rdata``. The master then drops ``reg_req`` and the block
 drops ``reg_ack``. The next request may start once ``reg_ack`` is low.
-``reg_rdata`` and ``reg_err`` are valid only while ``reg_ack`` is high.
+``reg_rdata`` and ``reg_err`` are valid while ``reg_ack`` is high, and keep
+their values while ``reg_ack`` is low; a register-domain reset clears them.
 
 A table access takes about 0.5 to 0.8 us: two synchronizers each way and up to
 seven core cycles for the access itself.

@@ -128,6 +128,7 @@ module aquifer_tf_tb;
   bit           reg_reset_active = 0;
   logic         ack_before = 0;
   logic         req_before = 0;
+  logic [32:0]  answer_before = '0;
   realtime      ack_seen_time = 0.0;
   int unsigned  ack_core_edge = 0;
   int unsigned  req_core_edge = 0;
@@ -398,9 +399,13 @@ module aquifer_tf_tb;
         fail("reg_ack rose without a request");
       else if (!reg_ack && ack_before && req_before)
         fail("reg_ack fell while reg_req was held");
+      else if (!reg_ack && !ack_before && {reg_err, reg_rdata} !== answer_before)
+        fail($sformatf("reg_err and reg_rdata changed while reg_ack was low: %h to %h",
+                       answer_before, {reg_err, reg_rdata}));
     end
     ack_before = reg_ack;
     req_before = reg_req;
+    answer_before = {reg_err, reg_rdata};
   end
 
   // REGISTER MASTER
