@@ -17,7 +17,7 @@ OPENROAD     := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 KIT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 KIT_LIBS := $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 
-.PHONY: synth floorplan scan pdn place check-floorplan ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place check-floorplan picture ci ci-function ci-layout clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -85,6 +85,15 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(BUILD)/place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/place.odb $(BUILD)/1_synth.v
+
+# LAYOUT PICTURE
+# doc/layout.png is made by this target from the newest placed database.
+KLAYOUT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+picture: $(BUILD)/place.odb
+	echo 'read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def' > $(BUILD)/picture.tcl
+	openroad -no_splash -exit $(BUILD)/picture.tcl
+	klayout -zz -r scripts/layout_png.py -rd def=$(BUILD)/place.def -rd png=doc/layout.png -rd lefs="$(KLAYOUT_LEFS)"
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side, four cores each.
