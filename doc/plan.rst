@@ -460,8 +460,45 @@ the pin and capture registers, so that the macros always share a clock with
 their registers. All multiplexers sit next to the clock pins.
 
 Group membership is set in the RTL by pipeline stage and chosen by flop count,
-so that each group holds 8 chains and 25 % of the scan flops; a script checks
-the shares on every synthesized netlist.
+so that each group holds 8 chains and 25 % of the scan flops. Where a whole unit
+does not fit, one of its stages has a clock input of its own: the circle
+solver's two sum multipliers (``product_clk``) and the line fit's hit store
+(``store_clk``). Every flop is a scan flop except the first stages of the four
+synchronizers. With eight chains in each group, shares between 24.5 and 25.5 %
+keep the longest chain within 4.1 % of the shortest, inside the 5 % allowed.
+The floorplan and scan-target check (``scripts/check_floorplan.py``) traces each
+flop's clock pin back to its multiplexer and checks the shares on every
+synthesized netlist.
+
+The counts below come from the netlist of ``make synth`` at ``FIT_WIDTH`` 14.
+The datapath stages grow with ``FIT_WIDTH`` while the input and the macro
+registers do not, so the split is measured again whenever the width changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Stages (scan flops)
+     - Scan flops
+     - Share
+   * - 0
+     - SRAM wrappers (775), table access (3), BIST (40), core reset
+       synchronizer (1), axial unit (622), output (267), line-fit hit store (292)
+     - 2000
+     - 25.09 %
+   * - 1
+     - input with its slot rings (1667), register core (103), circle-solver
+       sum multipliers (230)
+     - 2000
+     - 25.09 %
+   * - 2
+     - table unit (9), stereo unit (763), line fit without its hit store (1209)
+     - 1981
+     - 24.86 %
+   * - 3
+     - circle solver without its sum multipliers (1903), register domain (86)
+     - 1989
+     - 24.96 %
 
 The macro branch is built earlier than the mean register arrival, so that the
 pin registers meet the macro's hold time and the capture registers get the

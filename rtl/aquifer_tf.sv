@@ -38,8 +38,9 @@ module aquifer_tf
 
   // CLOCKS
   // Each scan group has its own multiplexer at the clock pins. The macro branch takes the scan
-  // clock of group 0, which holds the pin and capture registers. Units are spread over the groups
-  // by flop count, so that each group shifts about a quarter of the scan flops.
+  // clock of group 0, which holds the pin and capture registers. Pipeline stages are spread over
+  // the groups by flop count, so that each group shifts a quarter of the scan flops. The solver's
+  // sum multipliers and the line fit's hit store have clock inputs of their own for this.
   logic clk_group0;
   logic clk_group1;
   logic clk_group2;
@@ -243,7 +244,7 @@ module aquifer_tf
   tf_table_unit #(
     .W (W)
   ) u_table_unit (
-    .clk            (clk_group1),
+    .clk            (clk_group2),
     .rst            (core_rst),
     .stage_valid    (stage_valid),
     .cand_q         (cand_q),
@@ -325,6 +326,7 @@ module aquifer_tf
     .W (W)
   ) u_circle_solver (
     .clk            (clk_group3),
+    .product_clk    (clk_group1),
     .rst            (core_rst),
     .test_mode      (test_mode),
     .ax_hit_valid   (ax_hit_valid),
@@ -403,6 +405,7 @@ module aquifer_tf
     .W (W)
   ) u_line_fit (
     .clk            (clk_group2),
+    .store_clk      (clk_group0),
     .rst            (core_rst),
     .test_mode      (test_mode),
     .st_hit_valid   (st_hit_valid),

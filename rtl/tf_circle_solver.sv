@@ -3,6 +3,7 @@ module tf_circle_solver #(
   parameter int W = 16
 ) (
   input  logic                  clk,
+  input  logic                  product_clk,     // sum multipliers
   input  logic                  rst,
   input  logic                  test_mode,
   input  logic                  ax_hit_valid,    // cycles 6 to 10, hit h in 6+h
@@ -98,7 +99,9 @@ module tf_circle_solver #(
   end
 
   // SMALL MULTIPLIER
-  // S0 * Sxx at 13, straight from the axial unit, and S0 * Sxy at 14
+  // S0 * Sxx at 13, straight from the axial unit, and S0 * Sxy at 14. Both
+  // sum multipliers have a clock input of their own, which the top puts in
+  // another scan group.
   logic signed [2*W-1:0]     small_a;
   logic signed [S0W-1:0]     small_b;
   logic signed [2*W+S0W-1:0] small_product;
@@ -110,7 +113,7 @@ module tf_circle_solver #(
     .AW(2 * W),
     .BW(S0W)
   ) u_small_mult (
-    .clk(clk),
+    .clk(product_clk),
     .a(small_a),
     .b(small_b),
     .p(small_product)
@@ -134,7 +137,7 @@ module tf_circle_solver #(
     .AW(2 * W),
     .BW(SXW)
   ) u_moment_mult (
-    .clk(clk),
+    .clk(product_clk),
     .a(moment_a),
     .b(moment_b),
     .p(moment_product)
