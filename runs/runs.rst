@@ -48,3 +48,13 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - not run
      - 1,215,771
      - place-1
+   * - place-2
+     - 70829f5
+     - detailed placement (CI run)
+     - -0.30
+     - -15.37
+     - -0.57
+     - not run
+     - not run
+     - 1,214,902
+     - place-2

@@ -14,12 +14,12 @@ been placed but has no clock tree, routing or GDS.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns) at the slow corner | placed WNS -0.17 ns, TNS -2.84 ns, ideal clocks | place-1 |
+| Core clock | 137 MHz (7.30 ns) at the slow corner | placed WNS -0.30 ns, TNS -15.37 ns, ideal clocks | place-2 |
 | Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload`, commit 38109ae |
 | Latency | constant, at most 56 cycles | 54 cycles for every track | testbench `workload`, commit 38109ae |
 | Cells | about 31,000 (FIT_WIDTH 14 to 18) | 71,428 without buffers at width 14 (81,360 at 16) | synth-w14, synth-w16 |
-| Outline | 1.6:1, 53 % utilization | 2637.6 x 1648.1 um die, 52.4 % after placement | place-1 |
-| Scan groups | four groups of 25 % | 21.4 / 22.3 / 28.4 / 27.8 % | place-1 (open) |
+| Outline | 1.6:1, 53 % utilization | 2637.6 x 1648.1 um die, 52 % after placement | place-2 |
+| Scan groups | four groups of 25 % | 25.1 / 25.1 / 24.9 / 25.0 % | place-2 |
 | Testbench | all runs pass on RTL | 10 of 10 runs | `signoff --only bench`, commit 38109ae |
 | Coverage | 90 % of lines and branches | 99.7 % lines, 98.8 % branches | `signoff --only coverage`, commit 38109ae |
 | Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | `signoff --only mutants`, commit 38109ae |
@@ -30,13 +30,13 @@ been placed but has no clock tree, routing or GDS.
 ## Status
 
 Closed: specification, interface, review table, reference model, full RTL at FIT_WIDTH 14 and its
-testbench, constraints for the four modes, and the flow to detailed placement with `make ci`.
+testbench, constraints for the four modes, scan groups balanced by pipeline stage, and the flow to
+detailed placement with `make ci` (25 minutes from a clean clone, run place-2).
 
 Open:
 
 * The cell count is more than twice the plan's estimate; the two solvers take most of it
   (`runs/trial-synthesis.rst`).
-* Scan-group shares are not balanced yet, so the floorplan and scan-target check fails.
 * Clock tree, scan stitching, routing, GDS, the whole sign-off run and the project's own scripts on the
   final netlist (scan shift and BIST simulation, four-state reset check, IR of the MBIST and shift loads,
   skew, hold-buffer share) are not done. RTL freeze is not declared.
