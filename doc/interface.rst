@@ -229,7 +229,8 @@ drops ``reg_ack``. The next request may start once ``reg_ack`` is low.
 their values while ``reg_ack`` is low; a register-domain reset clears them.
 
 A table access takes about 0.5 to 0.8 us: two synchronizers each way and up to
-seven core cycles for the access itself.
+nine core cycles for the access itself (capture, decode, up to four cycles of
+wait for a free slot, and the read).
 
 ``reg_err`` is set, and nothing changes, for an unmapped address, a write to a
 read-only register, a table access while BIST is pending or running, and a
@@ -357,7 +358,8 @@ enable clears, ``STATUS`` shows busy, and the done, failed and result bits
 clear. While BIST is busy a start is ignored. When the last accepted candidate
 has left the pipeline the macros switch to their BIST ports and March C- runs.
 At the end the macros return to their functional ports, busy clears and done
-sets. The tables then hold the last March data, so firmware reloads them
+sets. The invert bit is taken when BIST starts; a write of ``BIST_CTRL`` while
+BIST is busy changes only the stored bit. The tables then hold the last March data, so firmware reloads them
 before setting the enable again.
 
 Ordering and collisions
@@ -410,9 +412,10 @@ four cycles of their own clock while that clock runs.
      - no acknowledge while the core is in reset; a request still held when
        the core leaves reset is then served once
    * - first core cycle after ``core_rst_n`` release
-     - a candidate may be taken once the release has passed the
-       synchronizer (three ``core_clk`` edges); the enable is off, so it is
-       dropped and counted
+     - a candidate sampled at the first ``core_clk`` edge after the release
+       is ignored, and one at the third edge or later is seen (the second
+       edge is left open); the enable is off, so a seen candidate is dropped
+       and counted
    * - ``reg_rst_n`` low
      - ``reg_ack`` falls and a request in progress is dropped on the register
        side; the core finishes an access it has already begun, with the

@@ -51,7 +51,7 @@ Open:
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the modes `func`, `mbist`, `shift` and `capture` |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to placement |
-| `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
+| `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
 | `scripts/` | generators and the project's own checks |
 
