@@ -15,14 +15,14 @@ been placed but has no clock tree, routing or GDS.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock | 137 MHz (7.30 ns) at the slow corner | placed WNS -0.30 ns, TNS -15.37 ns, ideal clocks | place-2 |
-| Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload`, commit 38109ae |
-| Latency | constant, at most 56 cycles | 54 cycles for every track | testbench `workload`, commit 38109ae |
+| Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload`, CI run place-2 (70829f5) |
+| Latency | constant, at most 56 cycles | 54 cycles for every track | testbench `workload`, CI run place-2 (70829f5) |
 | Cells | about 31,000 (FIT_WIDTH 14 to 18) | 71,428 without buffers at width 14 (81,360 at 16) | synth-w14, synth-w16 |
 | Outline | 1.6:1, 53 % utilization | 2637.6 x 1648.1 um die, 52 % after placement | place-2 |
 | Scan groups | four groups of 25 % | 25.1 / 25.1 / 24.9 / 25.0 % | place-2 |
-| Testbench | all runs pass on RTL | 10 of 10 runs | `signoff --only bench`, commit 38109ae |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 98.8 % branches | `signoff --only coverage`, commit 38109ae |
-| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | `signoff --only mutants`, commit 38109ae |
+| Testbench | all runs pass on RTL | 10 of 10 runs | CI run place-2 (70829f5) |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 98.8 % branches | CI run place-2 (70829f5) |
+| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | CI run place-2 (70829f5) |
 | Static IR drop | 1.6 % at the load | not measured | |
 | Hold buffers | under 10 % of cell area | not measured (no clock tree yet) | |
 | Timing in all modes and corners, DRC, LVS | sign-off | not run | |
