@@ -88,12 +88,10 @@ check-floorplan: $(BUILD)/place.odb
 
 # LAYOUT PICTURE
 # doc/layout.png is made by this target from the newest placed database.
-KLAYOUT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
-
 picture: $(BUILD)/place.odb
 	echo 'read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def' > $(BUILD)/picture.tcl
 	openroad -no_splash -exit $(BUILD)/picture.tcl
-	klayout -zz -r scripts/layout_png.py -rd def=$(BUILD)/place.def -rd png=doc/layout.png -rd lefs="$(KLAYOUT_LEFS)"
+	klayout -zz -r scripts/layout_png.py -rd def=$(BUILD)/place.def -rd png=doc/layout.png -rd lefs="$(KIT_LEFS)"
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side, four cores each.
