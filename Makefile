@@ -78,10 +78,10 @@ $(BUILD)/global_route.stamp: $(BUILD)/hold_capture.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/report.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl flow/setup.tcl)
+	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/setup.tcl)
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/report.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/eco.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 # ECO=0 takes the routed database straight to the finish.
 ECO ?= 1

@@ -47,6 +47,83 @@ set tree_options {
 }
 clock_tree_synthesis {*}$tree_options -repair_clock_nets
 
+# FANOUT OF TREE NETS
+# On a small tree the builder makes no H-tree level, so its root drives every leaf cluster:
+# 16 or 32 in the third pass, against the kit's limit of 8. Such a net's loads are split by
+# halving their bounding box along its longer side until no part has more than 8, and each
+# part gets a buffer of the driver's kind at its centre. In the third pass every such net was
+# a tree's root or one of a level of equal siblings, so each tree got one level throughout.
+proc split_loads {points limit} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_loads [lrange $sorted $half end] $limit]]
+}
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lassign [driver_of $net] kind driver
+    if {$kind ne "pin" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend points [list $iterm $x $y]
+        }
+    }
+    if {[llength $points] <= 8} {
+        continue
+    }
+    set parts [split_loads $points 8]
+    if {[llength $parts] > 8} {
+        error "clock net [$net getName]: [llength $points] loads need more than one new level"
+    }
+    set master [[$driver getInst] getMaster]
+    set index 0
+    foreach part $parts {
+        set name "[$net getName]_split$index"
+        set buffer [odb::dbInst_create $block $master "clkbuf_split_[string map {clknet_ {}} $name]"]
+        set leaf [odb::dbNet_create $block $name]
+        $leaf setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $leaf setNonDefaultRule [$net getNonDefaultRule]
+        }
+        set sx 0
+        set sy 0
+        foreach point $part {
+            lassign $point iterm x y
+            $iterm disconnect
+            $iterm connect $leaf
+            incr sx $x
+            incr sy $y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+        incr split_buffers
+    }
+    puts "clock net [$net getName]: [llength $points] loads in [llength $parts] parts"
+    incr split_nets
+}
+puts "clock nets split for fanout: $split_nets, new buffers: $split_buffers"
+
 # MACRO LEAF BUFFERS
 # Each macro gets a buffer in the channel in front of its clock pins, driving its functional
 # and BIST clock. The tree to these buffers is built in the next stage, in a session of its

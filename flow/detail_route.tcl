@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] antennas.tcl]
 
 read_db [file join $build global_route.odb]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -29,7 +30,7 @@ detailed_route \
     -verbose 1
 
 # ANTENNAS AFTER ROUTING
-check_antennas -report_file [file join $build antenna.rpt]
+repair_routed_antennas [file join $build antenna.rpt] [file join $build route_drc.rpt]
 
 # FILL
 # Plain filler cells only. Decap cells placed after routing can break Metal1 spacing to wires.

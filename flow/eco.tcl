@@ -1,13 +1,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
+source [file join [file dirname [info script]] antennas.tcl]
 
 # The last setup and hold misses are mended on the routed database, with extracted parasitics.
 # Only the cells that repair adds or resizes move, and only their nets are routed again.
 read_db [file join $build detail_route.odb]
 set block [ord::get_db_block]
 source [file join $kit setRC.tcl]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets keep the layers of the global route.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1]
 
 set ::clock_tree_built 1
@@ -21,10 +23,16 @@ puts "before the ECO"
 report_stage_timing
 
 # A clean database passes through unchanged.
+proc electrical_misses {} {
+    return [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+}
 set worst [tcl::mathfunc::min [worst_slack -max -corner slow] [worst_slack -max -corner fast] \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-if {$worst >= 0.0} {
-    puts "no setup or hold miss, so no ECO"
+set misses [electrical_misses]
+puts "electrical misses before the ECO: $misses"
+if {$worst >= 0.0 && [tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    puts "no setup, hold or electrical miss, so no ECO"
     write_db $::env(OUTPUT)
     exit
 }
@@ -42,6 +50,9 @@ global_route -start_incremental
 # REBUFFER CHAINS
 set chain_nets [remove_rebuffer_chains]
 
+# Slew and capacitance first: in the third pass 1,362 pins broke the slew limit once the
+# nets were routed, on drivers that had been sized against placement estimates.
+repair_design
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
@@ -91,6 +102,7 @@ global_route -end_incremental
 detailed_route \
     -output_drc [file join $build eco_drc.rpt] \
     -verbose 1
+repair_routed_antennas [file join $build eco_antenna.rpt] [file join $build eco_drc.rpt]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
@@ -98,5 +110,6 @@ check_placement
 extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
 puts "after the ECO"
 report_stage_timing
+puts "electrical misses after the ECO: [electrical_misses]"
 
 write_db $::env(OUTPUT)

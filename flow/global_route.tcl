@@ -4,7 +4,10 @@ source [file join [file dirname [info script]] report.tcl]
 read_db [file join $build hold_capture.odb]
 set block [ord::get_db_block]
 source [file join $kit setRC.tcl]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets route on Metal4 and above. With all layers open, clock nets in the middle rows of
+# the third pass were laid up to 7.6 times their bounding box, and the routed group trees
+# spread by up to 2.9 ns inside a group (85 ps between group means before routing).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1]
 
 set ::clock_tree_built 1
@@ -14,12 +17,26 @@ set_propagated_clock [all_clocks]
 
 # MACRO PIN DIODES
 # The macros' LEF views carry no antenna figures, so a long net into or out of a macro passes
-# check_antennas and can still break the rule in the GDS. Every macro input and every gate that
-# a macro output drives gets its own diode beside it.
+# check_antennas and can still break the rule in the GDS. Every net into a macro gets a diode
+# beside the first of its pins on that macro, and every gate that a macro output drives gets
+# its own. One diode a pin, as the third pass had, put up to 64 diodes on the BIST data net of
+# one macro, and the fanout repair that followed strung about 5 ns of buffers along it. A net
+# that already has 8 loads gets none: repair drove it from a buffer placed among its loads.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+set full 0
 proc add_diode {iterm} {
-    global block diode diodes
+    global block diode diodes full
+    set loads 0
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads >= 8} {
+        incr full
+        return
+    }
     set inst [odb::dbInst_create $block $diode "macro_diode_$diodes"]
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -34,13 +51,17 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
+    set protected [dict create]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} {
             continue
         }
         if {[$iterm isInputSignal]} {
-            add_diode $iterm
+            if {![dict exists $protected [$net getName]]} {
+                add_diode $iterm
+                dict set protected [$net getName] 1
+            }
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
                 if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
@@ -50,8 +71,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "macro pin diodes: $diodes"
+puts "macro pin diodes: $diodes; left out on nets already at the fanout limit: $full"
 global_connect
+
+# A diode is a load, so a net with its diodes can pass the kit's fanout limit of 8: 133 of the
+# 139 drivers over it in the third pass were within it without their diodes. Nets still over
+# it are buffered again before routing.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
 
