@@ -237,7 +237,7 @@ check-ir-shift check-ir-mbist: check-ir-%: $(CHECK_DB)
 # It takes hours and runs outside CI.
 .PHONY: signoff
 signoff: views
-	signoff run signoff/aquifer_tf.toml --out build/signoff/aquifer_tf -j 8
+	signoff run signoff/aquifer_tf.toml -D build=$(BUILD) --out build/signoff/$(notdir $(BUILD)) -j 8 --record
 	$(MAKE) -k checks
 
 # CONTINUOUS INTEGRATION

@@ -17,15 +17,29 @@ read_sdc [file join $root constraints func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# EXTRACTION
+# extract_parasitics fills the database's own parasitics and leaves the timer without wire
+# loads: the first ECO of the fourth pass read setup -0.404 ns and no slew miss that way,
+# where sign-off read -12.529 ns and 1,008 slew misses. The extraction is written out and read
+# back for both corners.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+proc extract_and_annotate {name} {
+    global kit build
+    extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+    set spef [file join $build $name.spef]
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+extract_and_annotate eco_before
 puts "before the ECO"
 report_stage_timing
 
 # A clean database passes through unchanged.
+# Slew and capacitance only: sta::max_fanout_violation_count stops this OpenROAD with a
+# segmentation fault (CheckFanouts::check) on the routed database.
 proc electrical_misses {} {
-    return [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-        fanout [sta::max_fanout_violation_count]]
+    return [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
 }
 set worst [tcl::mathfunc::min [worst_slack -max -corner slow] [worst_slack -max -corner fast] \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
@@ -44,6 +58,15 @@ remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 global_route -start_incremental
 
@@ -89,6 +112,15 @@ foreach name $chain_nets {
         dict set touched $name $net
     }
 }
+# A net that gained or lost pins without a new or moved cell on it, as when repair takes a
+# buffer out and joins its two nets, keeps both old wires; the router then stops on the joint
+# (DRT-1010, a non-orthogonal wire, in the first ECO of the fourth pass).
+dict for {name pins} $pins_before {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name] && [net_pins $net] ne $pins} {
+        dict set touched $name $net
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -107,7 +139,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+extract_and_annotate eco_after
 puts "after the ECO"
 report_stage_timing
 puts "electrical misses after the ECO: [electrical_misses]"

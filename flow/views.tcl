@@ -16,6 +16,8 @@ read_db [file join $build final.odb]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
 write_spef [file join $views $::env(DESIGN_NAME)_$corner.spef]
+# The extraction reaches the timer only through the SPEF that is read back.
+read_spef [file join $views $::env(DESIGN_NAME)_$corner.spef]
 
 # TIMING MODEL
 set ::clock_tree_built 1

@@ -98,3 +98,13 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; 36 antenna nets after routing
      - 1,327,299
      - third-pass
+   * - fourth-pass
+     - 32de1ea
+     - detailed route (0 violations after 19 rounds, 0 antenna nets after two repair rounds) and GDS; the ECO stopped (DRT-1010) and was run again apart
+     - -0.375 after repair; -0.417 at global route; -0.404 routed (flow, extracted)
+     - -4.72 after repair; -9.55 at global route; -4.12 routed
+     - -0.994 routed (slow), before any ECO
+     - 21 after 30 rounds
+     - 0 router violations; 0 antenna nets
+     - 1,341,604
+     - fourth-pass

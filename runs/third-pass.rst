@@ -154,3 +154,34 @@ utilization 52.83 %, hold cells 2.11 %, scan targets pass; IR at the load 0.334 
 (shift) and 1.542 % / 0.705 % (MBIST) on VDD / VSS; the clock-tree check fails with routed
 parasitics (group means 564 ps apart, macro branch 0.982 ns ahead, worst setup slack read
 -11.41 ns).
+
+Whole sign-off run
+------------------
+
+In the next session, ``signoff run signoff/aquifer_tf.toml -D build=build/run3 -j 6 --out
+build/signoff/run3_whole`` ran every check once on this pass (16:13 to 18:35; the drc check
+alone took 8,091 s, one flat deck on one thread). It ended::
+
+    SIGNOFF FAIL aquifer_tf (not signed off): 24 passed; failed: rtl, clocks, record; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Passed: lock, design, size, placement, structure, bench, grid, equiv, crossings, coverage,
+parasitics, corners, power, lvs (12 of 12), macros, ir, routing, exceptions, constrained, sdc,
+gatesim, mutants, drc (3 of 3; the SRAMs are black boxes and density was not checked) and
+goals. The misses:
+
+* antenna, slack and electrical as in the partial runs above, and in every mode: setup
+  -14.581 ns (func, slow), hold -2.585 ns (capture, slow), 1,362 slew pins, 281 capacitance
+  pins, five clock roots over the fanout limit.
+* clocks: port registers up to 1.978 ns from their clock's mean arrival (at most 0.5 ns in
+  func, 1.2 ns in shift and capture), and 29 clock pins over the 150 ps slew limit at typ
+  (worst 1,693.7 ps). Both follow from the clock nets' detours after routing.
+* rtl: 2 outputs (trk_data[61], trk_data[62]), 805 register next states and 1,546 macro
+  inputs not shown equal to the RTL. The check found no partner in the netlist for 1,260 RTL
+  registers: synthesis merged equal registers across the fourteen SRAM wrappers (one
+  ``u_lr1.bist_din_q`` drives the BIST data pins of all fourteen macros) and dropped others,
+  and the netlist's names for the unpacked ``row`` array of ``u_stereo_unit.u_mult_z`` do not
+  pair with the RTL's (``row[0][18]`` to ``row[0][35]`` exist only in the netlist,
+  ``row[4][0]`` to ``row[4][17]`` only in the RTL); 19 bits of ``row[1]`` then read as
+  different. equiv (final against synthesised netlist) and gatesim (the bench on both
+  netlists) pass. Not traced further.
+* record: ``runs/signoff.csv`` had no row, since the run was made without ``--record``.
