@@ -124,3 +124,57 @@ capacitance misses only. Before the ECO, with extracted parasitics::
     corner fast: setup WNS 2.852 ns, TNS 0.00 ns, hold WNS -0.485 ns
     electrical misses before the ECO: slew 0 capacitance 0
     ECO: 840 cells added, 1555 nets to route again
+
+That ECO was the first to run on a routed database, and its timing was wrong: the stage called
+``extract_parasitics`` but never read the extraction back, so the timer had no wire loads.
+Read back through ``write_spef`` and ``read_spef`` on ``build/run4/final.odb``, the same
+database reads setup -10.652 ns, hold -1.057 ns, 920 slew and 189 capacitance misses, close to
+sign-off's figures below. The ECO and the views now read their SPEF back (commit bcdd474).
+The ECO database of this attempt was discarded, and the pass was finished without ECO
+(``make ECO=0 gds``): ``build/run4/final.gds``, 107 MB.
+
+Sign-off of the routed fourth pass
+----------------------------------
+
+``signoff run signoff/aquifer_tf.toml -D build=build/run4 -j 6 --record --only`` with every
+check but drc, coverage and mutants (RTL unchanged since their pass in the whole run of the
+third pass; drc took 2 h 15 min there), ``--out build/signoff/run4``, 1,944 s::
+
+    SIGNOFF FAIL aquifer_tf (not signed off): 21 passed; failed: rtl, antenna, clocks; open: slack, electrical; not applicable: record; not run: coverage, mutants, frozen, drc, rebuilt, levels, faults
+
+antenna failed only because its pending row had nothing left under it; the row is removed.
+lvs (12 of 12), routing, macros, grid, ir, power, gatesim, equiv, crossings, structure, sdc,
+constrained, exceptions, parasitics and corners pass, and the fanout items of electrical pass
+in every mode and corner (the five split tree nets). The misses::
+
+    fail setup/func/slow_1p08V_125C: -12.529 ns, u_reg_core.table_request[7] to u_reg_core.read_data[3]; 959 of 17729 endpoints miss
+    fail hold/func/slow_1p08V_125C: -1.0526 ns, u_axial_unit.u_s3[2] to u_geom1.addr_q[1]/SCD; 467 of 17719 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.9824 ns, u_output.trk_data[103] to u_lr2.dout_q[2]/SCD; 679 of 17719 endpoints miss
+    fail setup/capture/slow_1p08V_125C: -4.2722 ns, core_rst_n to u_reg_core.busy_q/D
+    fail slew/func/slow_1p08V_125C: 1008 pins over; worst _227673_/A 9.976 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 229 pins over; worst u_drift4.dout_q[19]/Q 944.3 fF (at most 300)
+    fail port_skew/func/slow_1p08V_125C/core_clk: 1.5659 ns (at most 0.5), u_table_unit.axial_hits[2]/CLK at 5.546, mean 3.98; 77 of 392 port registers over
+    fail slew/func/typ_1p20V_25C (clocks): 1227 ps (at most 150), u_input.valid_pipe[32]/CLK; 29 of 7974 pins over
+    fail rtl: as in the whole run of the third pass
+
+The run wrote ``runs/signoff.csv`` (15 figures: setup -12.5285 ns, hold -1.05263 ns, power
+77.27 mW, cell area 1.3416e6 um2, wire 5.32e6 um). Own checks on ``build/run4``
+(``make -k checks BUILD=build/run4 ECO=0``): scan shift, MBIST and reset pass; utilization
+52.45 %; hold cells 1.22 % (1,001); scan targets pass; IR at the load 0.347 % / 0.204 % (shift,
+44.8 mW) and 1.533 % / 0.729 % (MBIST, 144.9 mW) on VDD / VSS; the clock-tree check fails as
+shown above.
+
+The ECO with the SPEF read back
+-------------------------------
+
+Run in a copy of the build folder (``build/run4e``) from the same routed database::
+
+    corner slow: setup WNS -10.652 ns, TNS -1069.32 ns, hold WNS -1.057 ns
+    corner fast: setup WNS 0.057 ns, TNS 0.00 ns, hold WNS -1.030 ns
+    electrical misses before the ECO: slew 920 capacitance 193
+
+``repair_design`` found 308 slew, 118 capacitance and 10 fanout misses and cleared them with
+126 resized cells and 144 buffers. Setup repair took the worst slack from -8.003 to -6.296 ns
+(103 endpoints left, all on ``u_reg_core.read_data``, the register port's read-back of the
+tables, whose loads lie across the die); hold repair inserted 1,610 cells and left -0.415 ns.
+1,754 cells were added and 4,671 nets routed again.

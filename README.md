@@ -5,67 +5,72 @@ Aquifer-TF is the 2D and 3D track fitter of a Level-1 drift-chamber trigger: one
 circle through the beam line to the five axial superlayers and a line in (s, z) to the four stereo
 superlayers, and returns a 104-bit track word 54 cycles later.
 
-![third pass at global route](doc/layout.png)
+![fourth pass, routed](doc/layout.png)
 
-The picture is the third pass at global route (`build/run3`), drawn by `scripts/layout_png.py` from its DEF; `make picture` draws the routed design.
+The picture is the routed fourth pass (`build/run4`, without ECO), drawn by `make picture`
+(`scripts/layout_png.py`) from its DEF.
 
 ## Targets and results
 
-Figures come from the runs named; `runs/runs.rst` lists them. Nothing here is signed off: no whole
-`signoff` run has been made yet. The layout figures are from the third full pass (run third-pass,
-build folder `build/run3`: RTL 32de1ea, flow of commits 84f297e to c938229, with the clock stage as
-it stood before 7eb4dba).
+Nothing is signed off. One whole `signoff` run has been made, on the third pass (SIGNOFF FAIL,
+`runs/third-pass.rst`). The figures below are from the fourth pass unless a row says otherwise
+(run fourth-pass, build folder `build/run4`: RTL 32de1ea, flow of commit 4ab80c0, routed and
+streamed without the ECO, since the ECO stage of that commit read no wire parasitics), and
+from `signoff run --only` on it with every check but drc, coverage and mutants
+(`build/signoff/run4`, commit bcdd474's configuration). `runs/runs.rst` lists the runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns) at the slow corner | after functional repair: setup WNS -0.375 ns, TNS -2.54 ns (placement parasitics); after the capture hold repair -5.135 ns, see status | third-pass |
-| Hold | met at slow and fast in every mode | after repair: 0.079 / 0.046 ns (func), 0.109 / 0.050 ns (shift), 0.022 / 0.033 ns (capture), slow / fast | third-pass |
+| Core clock | 137 MHz (7.30 ns) at the slow corner | sign-off setup -12.529 ns at slow (959 of 17,729 endpoints); the flow read -0.375 ns after repair and -0.417 ns at global route (placement parasitics) | fourth-pass, `signoff --only` |
+| Hold | met at slow and fast in every mode | sign-off -1.053 ns at slow, -0.982 ns at fast (func); before routing 0.067 ns or better in every mode | fourth-pass |
 | Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload` on RTL 32de1ea |
 | Latency | constant, at most 56 cycles | 54 cycles for every track | testbench `workload` on RTL 32de1ea |
-| Cells | about 31,000 (FIT_WIDTH 14 to 18) | 71,428 without buffers at width 14 (81,360 at 16) | synth-w14, synth-w16 |
-| Outline | 1.6:1, 53 % utilization | 2714.88 x 1693.44 um die (1.603), core 2616.00 x 1595.16 um; 49.0 % placed, 52.83 % routed | third-pass, `scripts/check_layout.tcl` |
-| Scan | 32 chains within 5 %, groups of 8 chains, none over 30 % | 247 to 250 flops (1.21 %), 25.1 / 25.1 / 24.9 / 25.0 % | third-pass, `scripts/check_scan.py` |
-| Group trees | means within 100 ps at the slow corner | 85 ps (mean insertion 4.6 ns), placement parasitics | third-pass, `scripts/check_layout.tcl` |
-| Macro branch | 1.0 to 1.2 ns before the mean register arrival | 1.046 ns (pins 0.882 to 1.219 ns) | third-pass, `scripts/check_layout.tcl` |
-| Scan shift, MBIST, reset in simulation | pass on the final netlist | pass on the routed netlist `build/run3/final.v`: 32 chains of 247 to 250 shift, 14 macros pass March C- and fail with the invert bit, control outputs known after reset | third-pass, `scripts/gate_sim.py` |
-| Crossings, netlist structure | `signoff` crossings and structure | pass on the third pass's repaired database (10 of 10, 6 of 6) | third-pass, `signoff --only crossings,structure` |
-| Hold buffers | under 10 % of cell area | 2.14 % (1,753 cells) before routing | third-pass, `scripts/check_layout.tcl` |
-| Global route | no overflow | 27 overflows after 30 rounds, handed to the detailed router | third-pass |
-| Detailed route | no violation | 0 violations after 20 rounds; 36 nets over the antenna ratio after routing | third-pass |
-| GDS | streamed from the routed design | `build/run3/final.gds` (108 MB), without ECO | third-pass |
-| Testbench | all runs pass on RTL | 10 of 10 runs | RTL 32de1ea |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 98.8 % branches | RTL 32de1ea |
-| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | RTL 32de1ea |
-| Static IR drop | 1.6 % at the load per rail | routed, ten taps: shift 0.334 % VDD / 0.207 % VSS (45.3 mW), MBIST 1.542 % VDD / 0.705 % VSS (145.4 mW); functional load not yet measured (signoff ir) | third-pass, `scripts/ir_modes.tcl` |
-| Timing | `signoff` timing, every mode and corner | partial run on the routed database: parasitics and corners pass; slack fails (func setup -14.581 ns at slow, hold -1.932 ns), electrical fails (1,362 slew pins, fanout 32 on a clock root); clocks, sdc, constrained and exceptions were stopped unfinished | third-pass, `signoff --only timing` |
-| DRC, LVS | `signoff` drc and lvs | started on `build/run3/final.gds` and stopped unfinished at the end of the session | third-pass |
+| Cells | about 31,000 (FIT_WIDTH 14 to 18) | 71,428 without buffers at width 14 (81,360 at 16); 94,366 placed cells routed | synth-w14, synth-w16, fourth-pass |
+| Outline | 1.6:1, 53 % utilization | 2714.88 x 1693.44 um die (1.603), core 2616.00 x 1595.16 um; 52.45 % routed | fourth-pass, `scripts/check_layout.tcl` |
+| Scan | 32 chains within 5 %, groups of 8 chains, none over 30 % | 247 to 250 flops (1.21 %), 25.1 / 25.1 / 24.9 / 25.0 % | fourth-pass, `scripts/check_scan.py` |
+| Group trees | means within 100 ps at the slow corner | 25 ps before routing; 444 ps with routed parasitics (fails) | fourth-pass, `scripts/check_layout.tcl` |
+| Macro branch | 1.0 to 1.2 ns before the mean register arrival | 1.086 ns before routing; 0.908 ns routed (fails) | fourth-pass, `scripts/check_layout.tcl` |
+| Scan shift, MBIST, reset in simulation | pass on the final netlist | pass on `build/run4/final.v`: 32 chains of 247 to 250 shift, 14 macros pass March C- and fail with the invert bit, control outputs known after reset | fourth-pass, `scripts/gate_sim.py` |
+| Crossings, structure, equivalence | `signoff` crossings, structure, equiv | pass (10 of 10, 7 of 7, 6 of 6) | fourth-pass, `signoff --only` |
+| RTL against netlist | `signoff` rtl | fails: 1,260 RTL registers without a partner (merged by synthesis), 2 outputs, 805 registers, 1,546 macro inputs not shown equal | third-pass (whole run) and fourth-pass |
+| Hold buffers | under 10 % of cell area | 1.22 % (1,001 cells) | fourth-pass, `scripts/check_layout.tcl` |
+| Global route | no overflow | 21 overflows after 30 rounds, handed to the detailed router | fourth-pass |
+| Detailed route, antennas | no violation | 0 violations after 19 rounds; 36 antenna nets after routing, 0 after two repair rounds; `signoff` antenna and routing pass | fourth-pass |
+| GDS | streamed from the routed design | `build/run4/final.gds` (107 MB), without ECO | fourth-pass |
+| DRC, LVS | `signoff` drc and lvs | lvs pass (12 of 12) on the fourth pass; drc pass (3 of 3, SRAMs as black boxes, density not checked) on the third pass only | fourth-pass; third-pass (whole run) |
+| Testbench | all runs pass on RTL | 14 of 14 `signoff` bench items | fourth-pass, `signoff --only` |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 98.8 % branches | RTL 32de1ea, third-pass (whole run) |
+| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | RTL 32de1ea, third-pass (whole run) |
+| Static IR drop | 1.6 % at the load per rail | `signoff` ir pass (functional load); shift 0.347 % VDD / 0.204 % VSS (44.8 mW), MBIST 1.533 % VDD / 0.729 % VSS (144.9 mW) | fourth-pass, `scripts/ir_modes.tcl` |
+| Timing | `signoff` timing, every mode and corner | parasitics, corners, sdc and the rest pass; slack, electrical (1,008 slew and 229 capacitance pins at slow) and clocks open | fourth-pass, `signoff --only` |
 
 ## Status
 
 Closed: specification, interface, review table, reference model, full RTL at FIT_WIDTH 14 and its
 testbench, constraints for the four modes, scan groups balanced by pipeline stage, and the flow from
-synthesis through scan stitching, clock trees, repair in every mode, routing, ECO and GDS
-(`make gds`), with `make ci` running the function checks, coverage and mutants, and the flow to
-placement. RTL freeze is declared at commit 32de1ea (`doc/plan.rst`, RTL freeze).
+synthesis through scan stitching, clock trees, repair in every mode, routing with antenna repair
+after detailed routing, ECO and GDS (`make gds`), with `make ci` running the function checks,
+coverage and mutants, and the flow to placement. RTL freeze is declared at commit 32de1ea
+(`doc/plan.rst`, RTL freeze).
 
-Open:
+Open (each failing item stands in `signoff/pending`):
 
-* No whole `signoff` run has been made, so nothing is signed off. `signoff/pending` lists every
-  miss that the partial runs found (antenna, slack, electrical, and the own clock-tree check). The third pass routed clean and streamed to GDS just before the session ended
-  (`runs/third-pass.rst`), without the ECO, and with 36 nets over the antenna ratio that the
-  routing stage does not yet repair.
-* Functional timing of the third pass is broken by its own capture hold repair: the tree builder
-  balanced the `core_clk` trees with buffers ahead of the group multiplexers, which the scan
-  clocks bypass, and capture hold repair then put about 5 ns of delay cells into functional paths
-  (setup -5.135 ns at global route). Commit 7eb4dba removes those buffers and balances the groups
-  after the multiplexers. Tried on the third pass's tree database, it left the groups within
-  29 ps; repair and routing have not been run with it.
-* Global routing ends with 27 overflows over the middle macro rows, which the detailed router is
-  left to clear.
-* The own checks ran on the routed third pass: scan shift, MBIST, reset, utilization, hold share,
-  scan targets and IR of the shift and MBIST loads pass; the clock-tree check fails with routed
-  parasitics (group means 564 ps apart, macro branch 0.982 ns ahead), listed in `signoff/pending`.
-  MBIST IR stands at 1.542 % on VDD against 1.6 %, the closest margin.
+* Timing after routing. The flow's stages after routing called `extract_parasitics` without
+  reading the extraction back, so the ECO saw no wire loads (setup -0.404 ns, no slew miss)
+  where sign-off sees -12.529 ns and 1,008 slew misses. Commit bcdd474 reads the SPEF back in
+  the ECO and in the views; that ECO has not been judged by sign-off.
+* Clock trees after routing. Tree nets that cross the two middle macro rows go round through
+  the 60 um gaps (up to 7 times their bounding box), since only TopMetal1 runs vertically over
+  the macros: group means 0.444 ns apart and up to 2.2 ns of skew inside a group. The tree
+  builder's `-obstruction_aware` option, or trees kept to each side of the macro rows, is the
+  next step.
+* `signoff` rtl fails because synthesis merges equal registers across the SRAM wrappers and
+  renames an unpacked register array; the fix is in synthesis and needs a new netlist.
+* The whole `signoff` run of the third pass failed rtl, clocks and record and left antenna,
+  slack and electrical open; on the fourth pass antenna passes. drc was not run on the fourth
+  pass's GDS (2 h 15 min on the third pass).
+* Global routing ends with 21 overflows over the middle macro rows, which the detailed router
+  clears.
 * The cell count is more than twice the plan's estimate; the two solvers take most of it
   (`runs/trial-synthesis.rst`).
 
