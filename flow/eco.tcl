@@ -113,8 +113,9 @@ foreach name $chain_nets {
     }
 }
 # A net that gained or lost pins without a new or moved cell on it, as when repair takes a
-# buffer out and joins its two nets, keeps both old wires; the router then stops on the joint
-# (DRT-1010, a non-orthogonal wire, in the first ECO of the fourth pass).
+# buffer out and joins its two nets, would keep its old wires, so it is routed again too. This
+# did not cure DRT-1010 (a non-orthogonal wire): in the fourth pass the router still met it on
+# 38 nets into macro pins that the ECO had not touched, and the ECO was stopped.
 dict for {name pins} $pins_before {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![dict exists $touched $name] && [net_pins $net] ne $pins} {

@@ -178,3 +178,16 @@ Run in a copy of the build folder (``build/run4e``) from the same routed databas
 (103 endpoints left, all on ``u_reg_core.read_data``, the register port's read-back of the
 tables, whose loads lie across the die); hold repair inserted 1,610 cells and left -0.415 ns.
 1,754 cells were added and 4,671 nets routed again.
+
+Its detailed route then logged DRT-1010 (an unsupported non-orthogonal wire) on 38 nets, all
+into macro pins (``u_geom0``'s ``A_DIN[0]`` and others, with their diodes), which the ECO had
+not touched. In ``build/run4/detail_route.odb`` these wires decode as orthogonal segments; the
+diagonal joins the end points of two of them. The first ECO attempt had stopped on the same
+message (``net33440``, ``u_geom1``'s ``A_DIN[63]``), which we had put down to nets joined by
+repair; the rule that routes again every net whose pins changed stays, but it was not the
+cause. The ECO was stopped at 21:00 without a database, so the fourth pass stands without
+ECO. Not tried yet: destroying the wires of every net into a macro pin before the ECO's route.
+
+Hand-off views of the fourth pass were written with the SPEF read back (``make views
+BUILD=build/run4 ECO=0``, ``build/run4/views``). One extraction model serves every corner, so
+the three SPEF files are the same.

@@ -58,7 +58,11 @@ Open (each failing item stands in `signoff/pending`):
 * Timing after routing. The flow's stages after routing called `extract_parasitics` without
   reading the extraction back, so the ECO saw no wire loads (setup -0.404 ns, no slew miss)
   where sign-off sees -12.529 ns and 1,008 slew misses. Commit bcdd474 reads the SPEF back in
-  the ECO and in the views; that ECO has not been judged by sign-off.
+  the ECO and in the views. Run so on a copy of the routed database, the ECO cleared the slew
+  and capacitance misses and left setup at -6.296 ns (the register port's read-back of the
+  tables, `u_reg_core.read_data`) and hold at -0.415 ns, but its detailed route met DRT-1010
+  (a non-orthogonal wire) on 38 untouched nets into macro pins and was stopped, so no ECO
+  database exists and sign-off has not judged one (`runs/fourth-pass.rst`).
 * Clock trees after routing. Tree nets that cross the two middle macro rows go round through
   the 60 um gaps (up to 7 times their bounding box), since only TopMetal1 runs vertically over
   the macros: group means 0.444 ns apart and up to 2.2 ns of skew inside a group. The tree
