@@ -17,7 +17,7 @@ Nothing is signed off. One whole `signoff` run has been made, on the third pass 
 (run fourth-pass, build folder `build/run4`: RTL 32de1ea, flow of commit 4ab80c0, routed and
 streamed without the ECO, since the ECO stage of that commit read no wire parasitics), and
 from `signoff run --only` on it with every check but drc, coverage and mutants
-(`build/signoff/run4`, commit bcdd474's configuration). `runs/runs.rst` lists the runs.
+(`build/signoff/run4`, configuration of commit 4ab80c0). `runs/runs.rst` lists the runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
