@@ -71,7 +71,8 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # REBUFFER CHAINS
-set chain_nets [remove_rebuffer_chains]
+# The nets around removed chains change pins, so the rule below routes them again.
+remove_rebuffer_chains
 
 # Slew and capacitance first: in the third pass 1,362 pins broke the slew limit once the
 # nets were routed, on drivers that had been sized against placement estimates.
@@ -106,16 +107,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach name $chain_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set touched $name $net
-    }
-}
-# A net that gained or lost pins without a new or moved cell on it, as when repair takes a
-# buffer out and joins its two nets, would keep its old wires, so it is routed again too. This
-# did not cure DRT-1010 (a non-orthogonal wire): in the fourth pass the router still met it on
-# 38 nets into macro pins that the ECO had not touched, and the ECO was stopped.
+# A net that gained or lost pins without a new or moved cell on it, as when a rebuffer chain or
+# repair takes a buffer out and joins its two nets, would keep its old wires, so it is routed
+# again too. This did not cure DRT-1010 (a non-orthogonal wire): in the fourth pass the router
+# still met it on 38 nets into macro pins that the ECO had not touched, and the ECO was stopped.
 dict for {name pins} $pins_before {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![dict exists $touched $name] && [net_pins $net] ne $pins} {
