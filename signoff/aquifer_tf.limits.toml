@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 144000
 
 [limits]
 ir_drop_pct = 1.6
@@ -58,3 +58,8 @@ min = 22.8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 56
+
+[[goal]]
+figure = "die_area_um2"
+min = 4500000
+max = 4600000
