@@ -564,10 +564,26 @@ Floorplan
 
 The macros take 847,215 um2: five 256x64 (784.48 x 118.78 um), six 256x32
 (416.64 x 118.78 um) and three 256x16 (236.80 x 118.78 um). The outline is a
-1.6:1 rectangle sized for 53 % utilization of macros and cells together. With
-an estimated 0.60 mm2 of standard cells after repair, the core is
-(0.847 + 0.60) / 0.53 = 2.73 mm2, so about 2,090 x 1,306 um. The figure is set
-from the first synthesis.
+1.6:1 rectangle sized for 53 % utilization of macros and cells together, and
+it is fixed at the one of the RTL freeze:
+
+* die 2714.88 x 1693.44 um (1.603:1, 4.598 mm2), core 2616.00 x 1595.16 um
+  (4.173 mm2), with a margin of 49.44 um (103 sites) and 49.14 um (13 rows)
+  for the supply rings;
+* at 53 % the core holds 2.212 mm2, which leaves 1.364 mm2 for standard cells
+  beside the macros;
+* the fourth pass finished at 52.45 % (1,341,604 um2 of cells), so about
+  23,000 um2 (1.7 % of the cell area) remain for closure before 53 %.
+
+The first estimate (0.60 mm2 of cells, a core of about 2,090 x 1,306 um) came
+from the requirements' 31,000 cells. The trial synthesis at ``FIT_WIDTH`` 14
+gave about 72,000 cells without the buffers that synthesis inserts, because the
+circle solver and the line fit each take close to 28,000 of them, so the
+planned size was corrected to 72,000 cells. The outline was then sized once
+from that netlist, as the synthesized area with the scan and tie growth times
+1.20 for placement, trees and repair, over 53 %. The floorplan now takes it as
+given, so that a later netlist never moves the macros or pins, and each pass
+records its utilization. ``FIT_WIDTH`` stays at 14.
 
 Four macro rows run west to east:
 
@@ -623,11 +639,10 @@ placement, scan stitching, clock trees, the macro branch, functional repair,
 hold repair in shift and in capture, global route, detailed route with fill,
 and the finish, which writes the DEF, the netlists and the GDS.
 
-The floorplan sizes the core from the synthesized cell area with the scan and
-tie growth, times 1.075 for placement and 1.12 for the trees, timing repair and
-hold buffers after it. The first full pass measured 52.4 % after placement
-and 54.8 % with the trees alone, so the placed design now stands at 47 to 50 % and
-the finished one near 53 %.
+The floorplan takes the frozen outline (see Floorplan) and reports the
+utilization that the netlist will give with its scan twins and tie cells. The
+first full pass measured 52.4 % after placement and 54.8 % with the trees
+alone, and the fourth pass finished at 52.45 %.
 
 Scan stitching
 ~~~~~~~~~~~~~~

@@ -57,31 +57,21 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds macros and cells at 53 % utilization once the layout is finished. Cell area is
-# the synthesized area with the scan and tie growth, times a margin for what the later stages
-# add: 1.075 for the buffers and resizing of placement, and 1.12 after it for the clock trees,
-# timing repair and hold buffers (the trees alone added 7.8 % in the first full pass).
-# The die is 1.6 times as wide as it is high, and its margin holds the supply rings.
-set utilization 0.53
-set aspect 1.6
-set repair_margin 1.20
+# The outline is the one frozen at RTL freeze, so that a later netlist never moves the macros or
+# pins: die 2714.88 x 1693.44 um and a margin of 103 sites and 13 rows for the supply rings.
+# Scan twins and tie cells come later, so the stage reports the utilization they will give.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {103 * $site_width}]
 set margin_y [expr {13 * $row_height}]
-
-set placed_area [expr {($cell_area + $scan_growth + $tie_growth) * $repair_margin}]
-set core_area [expr {($macro_area + $placed_area) / $utilization}]
-
-# Die height h from (aspect * h - 2 * margin_x) * (h - 2 * margin_y) = core area.
-set half_b [expr {($aspect * $margin_y + $margin_x) / $aspect}]
-set die_height [expr {$half_b + sqrt($half_b * $half_b - (4 * $margin_x * $margin_y - $core_area) / $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width 2714.88
+set die_height 1693.44
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set placed_area [expr {$cell_area + $scan_growth + $tie_growth}]
 puts [format "cells %.0f um2, scan growth %.0f um2, tie growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $tie_growth $macro_area]
-puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f %% before placement" $die_width $die_height $core_width $core_height \
+    [expr {100 * ($macro_area + $placed_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
