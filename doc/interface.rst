@@ -231,8 +231,8 @@ drops ``reg_ack``. The next request may start once ``reg_ack`` is low.
 their values while ``reg_ack`` is low; a register-domain reset clears them.
 
 A table access takes about 0.5 to 0.8 us: two synchronizers each way and up to
-nine core cycles for the access itself (capture, decode, up to four cycles of
-wait for a free slot, and the read).
+eleven core cycles for the access itself (capture, decode, up to four cycles of
+wait for a free slot, and the read with its return from the macro rows).
 
 ``reg_err`` is set, and nothing changes, for an unmapped address, a write to a
 read-only register, a table access while BIST is pending or running, and a

@@ -693,6 +693,24 @@ The RTL is frozen at commit 32de1ea, the one the third full pass was built from.
 an RTL change needs a reason from a report, a review or a failing test, written in its commit
 message and in a run record under runs/.
 
+Two changes followed the freeze:
+
+* Register read-back. After the ECO of the fourth pass every remaining setup miss ended on the
+  register core's read-data register (103 endpoints, worst -6.296 ns at the slow corner, in the
+  record "Fourth full pass", section "The ECO with the SPEF read back"), because a table read
+  gathered the capture registers of all fourteen macros into one register within a core cycle
+  (-12.529 ns from the table request to the read data before the ECO). Each macro row now
+  selects and registers its own read word, and the register core registers the OR of the four
+  rows. A table access takes two more core cycles, which the handshake absorbs, and the interface
+  document gives the new access time under "Register port". The 128 row registers join the
+  capture registers in group 0, so the axial unit's linear and square sums moved to groups 3
+  and 2 to keep every group at a quarter of the scan flops.
+* Candidate register gates. The candidate register had one clock gate for sinks in both logic
+  channels, and the design review at freeze showed its gated clock net routed round rows M1 and
+  M2, about 1,820 um against 330 um in a straight line. The register is now split into an axial
+  half and a stereo half, each with its own gate on the same enable. The axial hit bits of the
+  mask are held in both halves, and the function is unchanged.
+
 
 Routing and ECO
 ~~~~~~~~~~~~~~~

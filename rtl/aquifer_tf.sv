@@ -39,8 +39,9 @@ module aquifer_tf
   // CLOCKS
   // Each scan group has its own multiplexer at the clock pins. The macro branch takes the scan
   // clock of group 0, which holds the pin and capture registers. Pipeline stages are spread over
-  // the groups by flop count, so that each group shifts a quarter of the scan flops. The solver's
-  // sum multipliers and the line fit's hit store have clock inputs of their own for this.
+  // the groups by flop count, so that each group shifts a quarter of the scan flops. The axial
+  // unit's sums, the solver's sum multipliers and the line fit's hit store have clock inputs of
+  // their own for this.
   logic clk_group0;
   logic clk_group1;
   logic clk_group2;
@@ -139,22 +140,22 @@ module aquifer_tf
     .core_rdata   (core_rdata)
   );
 
-  logic        enable;
-  logic        dropped_clear;
-  logic [15:0] dropped;
-  logic        in_flight;
-  logic        bist_start;
-  logic        bist_invert;
-  logic        bist_busy;
-  logic        bist_done;
-  logic [13:0] bist_result;
-  logic [13:0] table_request;
-  logic        table_high;
-  logic [7:0]  table_entry;
-  logic        table_write;
-  logic [31:0] table_data;
-  logic        table_done;
-  logic [31:0] table_read_data;
+  logic             enable;
+  logic             dropped_clear;
+  logic [15:0]      dropped;
+  logic             in_flight;
+  logic             bist_start;
+  logic             bist_invert;
+  logic             bist_busy;
+  logic             bist_done;
+  logic [13:0]      bist_result;
+  logic [13:0]      table_request;
+  logic             table_high;
+  logic [7:0]       table_entry;
+  logic             table_write;
+  logic [31:0]      table_data;
+  logic             table_done;
+  logic [3:0][31:0] table_row_data;
 
   tf_reg_core #(
     .FIT_WIDTH (FIT_WIDTH)
@@ -183,12 +184,13 @@ module aquifer_tf
     .table_write     (table_write),
     .table_data      (table_data),
     .table_done      (table_done),
-    .table_read_data (table_read_data)
+    .table_row_data  (table_row_data)
   );
 
   // INPUT
   logic [54:0]  stage_valid;
-  logic [231:0] cand_q;
+  logic [119:0] axial_q;
+  logic [4:0]   axial_mask_q;
   logic [95:0]  stereo_q;
   logic [3:0]   stereo_present;
   logic [6:0]   tag_q;
@@ -204,7 +206,8 @@ module aquifer_tf
     .bist_hold      (bist_busy),
     .dropped_clear  (dropped_clear),
     .stage_valid    (stage_valid),
-    .cand_q         (cand_q),
+    .axial_q        (axial_q),
+    .axial_mask_q   (axial_mask_q),
     .stereo_q       (stereo_q),
     .stereo_present (stereo_present),
     .tag_q          (tag_q),
@@ -247,7 +250,8 @@ module aquifer_tf
     .clk            (clk_group2),
     .rst            (core_rst),
     .stage_valid    (stage_valid),
-    .cand_q         (cand_q),
+    .axial_q        (axial_q),
+    .axial_mask_q   (axial_mask_q),
     .stereo_q       (stereo_q),
     .stereo_present (stereo_present),
     .kappa          (kappa),
@@ -294,6 +298,8 @@ module aquifer_tf
     .W (W)
   ) u_axial_unit (
     .clk            (clk_group0),
+    .linear_sum_clk (clk_group3),
+    .square_sum_clk (clk_group2),
     .rst            (core_rst),
     .test_mode      (test_mode),
     .ax_valid       (ax_valid),
@@ -469,7 +475,7 @@ module aquifer_tf
     .table_write     (table_write),
     .table_data      (table_data),
     .table_done      (table_done),
-    .table_read_data (table_read_data),
+    .table_row_data  (table_row_data),
     .lr_dout         (lr_dout),
     .drift_dout      (drift_dout),
     .geom_dout       (geom_dout),

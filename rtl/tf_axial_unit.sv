@@ -3,6 +3,8 @@ module tf_axial_unit #(
   parameter int W = 16
 ) (
   input  logic                  clk,
+  input  logic                  linear_sum_clk,  // Sx and Sy
+  input  logic                  square_sum_clk,  // Sxx and Sxy
   input  logic                  rst,
   input  logic                  test_mode,
 
@@ -63,6 +65,8 @@ module tf_axial_unit #(
   logic coordinate_clk;
   logic term_clk;
   logic sum_clk;
+  logic sx_sy_clk;
+  logic sxx_sxy_clk;
 
   tf_clock_gate u_rotate_gate (
     .clk         (clk),
@@ -97,6 +101,20 @@ module tf_axial_unit #(
     .enable      (valid_stage[4]),
     .test_enable (test_mode),
     .gclk        (sum_clk)
+  );
+
+  tf_clock_gate u_linear_sum_gate (
+    .clk         (linear_sum_clk),
+    .enable      (valid_stage[4]),
+    .test_enable (test_mode),
+    .gclk        (sx_sy_clk)
+  );
+
+  tf_clock_gate u_square_sum_gate (
+    .clk         (square_sum_clk),
+    .enable      (valid_stage[4]),
+    .test_enable (test_mode),
+    .gclk        (sxx_sxy_clk)
   );
 
   // CONFORMAL COORDINATES
@@ -250,6 +268,8 @@ module tf_axial_unit #(
   assign term_sxy = present_s4 ? scaled_uv : '0;
 
   // ACCUMULATORS
+  // The linear and square sums have clock inputs of their own, each with a gate on the same
+  // enable, which the top puts in other scan groups.
   logic                           count_term;
   logic [COUNT_WIDTH-1:0]         count_sum;
   logic signed [WEIGHT_WIDTH-1:0] sum_s0;
@@ -279,7 +299,7 @@ module tf_axial_unit #(
   tf_accumulator #(
     .WIDTH (LINEAR_WIDTH)
   ) u_sum_sx (
-    .clk   (sum_clk),
+    .clk   (sx_sy_clk),
     .first (first_stage[4]),
     .term  (term_sx_s4),
     .sum   (sum_sx)
@@ -288,7 +308,7 @@ module tf_axial_unit #(
   tf_accumulator #(
     .WIDTH (LINEAR_WIDTH)
   ) u_sum_sy (
-    .clk   (sum_clk),
+    .clk   (sx_sy_clk),
     .first (first_stage[4]),
     .term  (term_sy_s4),
     .sum   (sum_sy)
@@ -297,7 +317,7 @@ module tf_axial_unit #(
   tf_accumulator #(
     .WIDTH (SQUARE_WIDTH)
   ) u_sum_sxx (
-    .clk   (sum_clk),
+    .clk   (sxx_sxy_clk),
     .first (first_stage[4]),
     .term  (term_sxx),
     .sum   (ax_sxx)
@@ -306,7 +326,7 @@ module tf_axial_unit #(
   tf_accumulator #(
     .WIDTH (SQUARE_WIDTH)
   ) u_sum_sxy (
-    .clk   (sum_clk),
+    .clk   (sxx_sxy_clk),
     .first (first_stage[4]),
     .term  (term_sxy),
     .sum   (ax_sxy)

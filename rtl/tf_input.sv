@@ -14,7 +14,8 @@ module tf_input
   input  logic         dropped_clear,
 
   output logic [54:0]  stage_valid,
-  output logic [231:0] cand_q,
+  output logic [119:0] axial_q,         // superlayers 0, 2, 4, 6, 8
+  output logic [4:0]   axial_mask_q,
   output logic [95:0]  stereo_q,
   output logic [3:0]   stereo_present,
   output logic [6:0]   tag_q,
@@ -80,17 +81,40 @@ module tf_input
   assign in_flight = |stage_valid;
 
   // CANDIDATE REGISTER
-  logic candidate_clk;
+  // The axial half feeds the table reads in the upper channel and the stereo half the slot rings
+  // in the lower one, so each half has its own clock gate on the same enable and no gated clock
+  // crosses a macro row. The axial hit bits of the mask are held in both halves.
+  logic        axial_clk;
+  logic        stereo_clk;
+  logic [95:0] stereo_fields_q;
+  logic [15:0] tag_mask_q;       // tag [15:9], hit mask [8:0]
 
-  tf_clock_gate u_candidate_gate (
+  tf_clock_gate u_candidate_axial_gate (
     .clk         (clk),
     .enable      (accept),
     .test_enable (test_mode),
-    .gclk        (candidate_clk)
+    .gclk        (axial_clk)
   );
 
-  always_ff @(posedge candidate_clk) begin
-    cand_q <= in_data;
+  tf_clock_gate u_candidate_stereo_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gclk        (stereo_clk)
+  );
+
+  always_ff @(posedge axial_clk) begin
+    for (int h = 0; h < 5; h++) begin
+      axial_q[24*h +: 24] <= in_data[48*h +: 24];
+      axial_mask_q[h] <= in_data[216 + 2*h];
+    end
+  end
+
+  always_ff @(posedge stereo_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      stereo_fields_q[24*j +: 24] <= in_data[24*(2*j+1) +: 24];
+    end
+    tag_mask_q <= in_data[231:216];
   end
 
   // SLOT RINGS
@@ -105,13 +129,13 @@ module tf_input
   logic [15:0]                 tag_entry;
 
   always_comb begin
+    stereo_entry[95:0] = stereo_fields_q;
     for (int j = 0; j < 4; j++) begin
-      stereo_entry[24*j +: 24] = cand_q[24*(2*j+1) +: 24];
-      stereo_entry[96+j] = cand_q[216 + 2*j + 1];
+      stereo_entry[96+j] = tag_mask_q[2*j + 1];
     end
   end
 
-  assign tag_entry = cand_q[231:216];
+  assign tag_entry = tag_mask_q;
 
   for (genvar slot = 0; slot < RING_DEPTH; slot++) begin : g_slot
     logic        slot_write;

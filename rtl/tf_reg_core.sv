@@ -2,34 +2,34 @@
 module tf_reg_core #(
   parameter int FIT_WIDTH = 16
 ) (
-  input  logic        clk,
-  input  logic        rst,
+  input  logic             clk,
+  input  logic             rst,
 
-  input  logic        request,
-  input  logic        write_enable,
-  input  logic [15:0] address,
-  input  logic [31:0] write_data,
-  output logic        acknowledge,
-  output logic        error,
-  output logic [31:0] read_data,
+  input  logic             request,
+  input  logic             write_enable,
+  input  logic [15:0]      address,
+  input  logic [31:0]      write_data,
+  output logic             acknowledge,
+  output logic             error,
+  output logic [31:0]      read_data,
 
-  output logic        enable,
-  output logic        dropped_clear,
-  input  logic [15:0] dropped,
-  input  logic        in_flight,
-  output logic        bist_start,
-  output logic        bist_invert,
-  input  logic        bist_busy,
-  input  logic        bist_done,
-  input  logic [13:0] bist_result,
+  output logic             enable,
+  output logic             dropped_clear,
+  input  logic [15:0]      dropped,
+  input  logic             in_flight,
+  output logic             bist_start,
+  output logic             bist_invert,
+  input  logic             bist_busy,
+  input  logic             bist_done,
+  input  logic [13:0]      bist_result,
 
-  output logic [13:0] table_request,
-  output logic        table_high,
-  output logic [7:0]  table_entry,
-  output logic        table_write,
-  output logic [31:0] table_data,
-  input  logic        table_done,
-  input  logic [31:0] table_read_data
+  output logic [13:0]      table_request,
+  output logic             table_high,
+  output logic [7:0]       table_entry,
+  output logic             table_write,
+  output logic [31:0]      table_data,
+  input  logic             table_done,
+  input  logic [3:0][31:0] table_row_data
 );
 
   import tf_pkg::*;
@@ -169,6 +169,16 @@ module tf_reg_core #(
     end
   end
 
+  // READ RETURN
+  // The macro rows have registered their selection, and at most one of them is not zero. Both
+  // resets arrive synchronized and act only at clock edges, so no reset can move a macro address
+  // inside its sampling window.
+  logic [31:0] read_return_q;
+
+  always_ff @(posedge clk) begin
+    read_return_q <= table_row_data[0] | table_row_data[1] | table_row_data[2] | table_row_data[3];
+  end
+
   // HANDSHAKE REGISTERS
   // No reset here: these clear whenever the synchronized request is low, so an access that was
   // served before a core reset still returns its data.
@@ -186,7 +196,7 @@ module tf_reg_core #(
         read_data <= is_control && !command_write ? control_data : 32'd0;
       end else begin
         error <= 1'b0;
-        read_data <= command_write ? 32'd0 : table_read_data;
+        read_data <= command_write ? 32'd0 : read_return_q;
       end
     end
   end

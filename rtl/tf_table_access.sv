@@ -12,7 +12,7 @@ module tf_table_access (
   input  logic             table_write,
   input  logic [31:0]      table_data,
   output logic             table_done,
-  output logic [31:0]      table_read_data,
+  output logic [3:0][31:0] table_row_data,
 
   input  logic [2:0][15:0] lr_dout,
   input  logic [4:0][31:0] drift_dout,
@@ -30,17 +30,19 @@ module tf_table_access (
   import tf_pkg::*;
 
   // ISSUE
-  // A register access takes the first cycle in which its macro has no datapath read.
-  logic [2:0]  issued_q;
+  // A register access takes the first cycle in which its macro has no datapath read. issued_q
+  // spans every cycle up to the one in which the register core drops the request, so the access
+  // is issued once.
+  logic [4:0]  issued_q;  // issue, macro, capture, row, return
   logic [13:0] issue;
 
-  assign issue = issued_q == 3'b000 ? table_request & ~dp_rd : 14'd0;
+  assign issue = issued_q == '0 ? table_request & ~dp_rd : 14'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      issued_q <= 3'b000;
+      issued_q <= '0;
     end else begin
-      issued_q <= {issued_q[1:0], |issue};
+      issued_q <= {issued_q[3:0], |issue};
     end
   end
 
@@ -56,30 +58,49 @@ module tf_table_access (
   end
 
   // READ RETURN
-  // The capture register holds the register read three cycles after the issue.
-  logic [31:0] selected;
+  // One selection over all fourteen capture registers cannot cross the die in a core cycle, so
+  // each macro row selects and registers its own word, and the register core registers the OR
+  // of the rows. The capture register holds the read three cycles after the issue, the row
+  // register four and the register core five, when table_done is high.
+  localparam logic [MACROS-1:0] ROW_N = (14'd1 << M_GEOM0) | (14'd1 << M_GEOM1);
+  localparam logic [MACROS-1:0] ROW_M1 =
+    (14'd1 << M_GEOM2) | (14'd1 << M_DRIFT0) | (14'd1 << M_DRIFT1) | (14'd1 << M_LR0);
+  localparam logic [MACROS-1:0] ROW_M2 =
+    (14'd1 << M_GEOM3) | (14'd1 << M_DRIFT3) | (14'd1 << M_DRIFT4) | (14'd1 << M_LR2);
+  localparam logic [MACROS-1:0] ROW_S =
+    (14'd1 << M_GEOM4) | (14'd1 << M_DRIFT2) | (14'd1 << M_LR1) | (14'd1 << M_ARC);
+  localparam logic [3:0][MACROS-1:0] ROWS = {ROW_S, ROW_M2, ROW_M1, ROW_N};
+
+  logic [MACROS-1:0][31:0] read_word;
+  logic [3:0][31:0]        row_select;
 
   always_comb begin
-    selected = '0;
     for (int i = 0; i < 3; i++) begin
-      if (table_request[M_LR0 + i]) begin
-        selected = selected | {16'd0, lr_dout[i]};
-      end
+      read_word[M_LR0 + i] = {16'd0, lr_dout[i]};
     end
     for (int i = 0; i < 5; i++) begin
-      if (table_request[M_DRIFT0 + i]) begin
-        selected = selected | drift_dout[i];
-      end
-      if (table_request[M_GEOM0 + i]) begin
-        selected = selected | (table_high ? geom_dout[i][63:32] : geom_dout[i][31:0]);
-      end
+      read_word[M_DRIFT0 + i] = drift_dout[i];
+      read_word[M_GEOM0 + i] = table_high ? geom_dout[i][63:32] : geom_dout[i][31:0];
     end
-    if (table_request[M_ARC]) begin
-      selected = selected | arc_dout;
+    read_word[M_ARC] = arc_dout;
+  end
+
+  always_comb begin
+    row_select = '0;
+    for (int row = 0; row < 4; row++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (ROWS[row][m] && table_request[m]) begin
+          row_select[row] = row_select[row] | read_word[m];
+        end
+      end
     end
   end
 
-  assign table_done = issued_q[2];
-  assign table_read_data = selected;
+  // The row registers have no reset. With no table request they load zero.
+  always_ff @(posedge clk) begin
+    table_row_data <= row_select;
+  end
+
+  assign table_done = issued_q[4];
 
 endmodule

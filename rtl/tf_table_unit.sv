@@ -10,7 +10,8 @@ module tf_table_unit
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [54:0]            stage_valid,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [231:0]           cand_q,
+  input  logic [119:0]           axial_q,
+  input  logic [4:0]             axial_mask_q,
   input  logic [95:0]            stereo_q,
   input  logic [3:0]             stereo_present,
   input  logic signed [W-1:0]    kappa,
@@ -54,10 +55,10 @@ module tf_table_unit
 
   always_comb begin
     for (int h = 0; h < 5; h++) begin
-      axial_segment[h] = cand_q[48*h +: 8];
-      axial_pattern[h] = cand_q[48*h + 8 +: 8];
-      axial_time[h] = cand_q[48*h + 16 +: 8];
-      axial_mask[h] = cand_q[216 + 2*h];
+      axial_segment[h] = axial_q[24*h +: 8];
+      axial_pattern[h] = axial_q[24*h + 8 +: 8];
+      axial_time[h] = axial_q[24*h + 16 +: 8];
+      axial_mask[h] = axial_mask_q[h];
     end
     for (int j = 0; j < 4; j++) begin
       stereo_segment[j] = stereo_q[24*j +: 8];
