@@ -659,20 +659,43 @@ part of the hand-off.
 Clock trees
 ~~~~~~~~~~~
 
-The six clock multiplexers stand in one row under the clock pins. The tree
-builder starts from each multiplexer output, with clusters of at most eight
-sinks (the kit's fanout limit holds on clocks too) and buffers 300 um apart:
-at the slow corner a buffer costs about 0.12 ns and 300 um of clock wire about
-20 ps. The builder balances the gated branches of each group against its free
-registers, which puts about 1 ns of buffers after each group multiplexer.
+The six clock multiplexers stand in one row under the clock pins, in the north
+corridor above the gap between ``u_drift0`` and ``u_drift1`` of row M1 (and
+``u_drift3`` and ``u_drift4`` of M2). Rows M1 and M2 split the core into three
+clock regions: the upper channel with the north corridor, the lower channel,
+and the corridor east of the two rows. A clock net whose driver and loads lie
+on opposite sides of M1 and M2 can only cross them in a 60 um gap or on
+TopMetal1, and in the fourth pass such nets were routed up to seven times
+their bounding box, which put the group means 0.44 ns apart after routing.
+
+Every tree is therefore built by region:
+
+* the multiplexer drives one buf_16 beside it for each region that has sinks,
+  and each of these drives the region's trunk buffer over a two-point net;
+* the lower trunk buffer stands under the gap, just clear of the halo of M2,
+  so that its trunk runs straight down the gap; the upper and east trunk
+  buffers stand at the centre of their sinks;
+* the tree builder builds one subtree under each trunk buffer and one under
+  each clock gate, with clusters of at most eight sinks (the kit's fanout limit
+  holds on clocks too) and buffers 200 um apart;
+* the subtrees of one tree are balanced at the trunk with delay cells in front
+  of the earlier trunk buffers, to within 50 ps at the slow corner.
+
+A clock gate drives registers of one region only. The east corridor opens onto
+both channels, so a gate may serve it together with one channel. A gate with
+registers in both channels stops the clock stage, and the stage also stops if
+any clock net other than a trunk joins the two sides of M1 and M2. The input
+register has one gate per half for this reason.
 
 The macro branch is built apart, because the builder would balance it with the
 registers. Its 28 clock pins leave the net while the group trees are built.
 Each macro then gets a buf_8 in the channel in front of its clock pins, and the
-tree to these 14 buffers is built in a session of its own. Delay cells between
-the macro multiplexer and the root of that tree would take the branch into the
-window of 1.0 to 1.2 ns before the mean register arrival, and the stage stops
-with an error if the window is missed.
+branch to these 14 buffers gets a trunk and subtrees of its own, in a session
+of its own. The group trees are then padded at their multiplexers to within
+100 ps of each other and at least 1.1 ns behind the macro branch, and the
+register domain to group 3. Delay cells between the macro multiplexer and its
+trunk would take the branch into the window of 1.0 to 1.2 ns before the mean
+register arrival, and the stage stops with an error if the window is missed.
 
 Timing repair
 ~~~~~~~~~~~~~

@@ -31,12 +31,29 @@ if {[llength $macro_nets] != 1} {
     error "macro clock pins on [llength $macro_nets] nets: $macro_nets"
 }
 
+# TRUNKS
+# Each multiplexer output gets a trunk with one buffer per region, and the tree builder builds
+# a subtree under each trunk buffer and under each clock gate. Without the list of nets it
+# would buffer the trunk again, across the macro rows. The list goes in as one string of raw
+# net names, because the builder does not read Tcl's braces round escaped names.
+source [file join [file dirname [info script]] clock_regions.tcl]
+set regions [clock_regions]
+set clock_nets {}
+foreach tree {group0 group1 group2 group3 register} {
+    lappend clock_nets {*}[build_trunk $regions [$block findInst u_clock_$tree.u_mux] $tree]
+}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+detailed_placement
+fix_trunks
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
-# Each multiplexer output is the root of one tree: four groups and the register domain here,
-# the macro branch in the next stage. At the slow corner a buffer costs 0.12 ns and 200 um of
-# clock wire about 10 ps. Buffers 300 um apart gave roots of 32 sinks, against the fanout
-# limit, so they stand 200 um apart.
+# At the slow corner a buffer costs 0.12 ns and 200 um of clock wire about 10 ps. Buffers
+# 300 um apart gave roots of 32 sinks, against the fanout limit, so they stand 200 um apart.
 set tree_options {
     -root_buf sg13g2_buf_16
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -45,7 +62,8 @@ set tree_options {
     -sink_clustering_max_diameter 60
     -distance_between_buffers 200
 }
-clock_tree_synthesis {*}$tree_options -repair_clock_nets
+clock_tree_synthesis {*}$tree_options -clk_nets [join $clock_nets] -repair_clock_nets
+name_trunks
 
 # FANOUT OF TREE NETS
 # On a small tree the builder makes no H-tree level, so its root drives every leaf cluster:
@@ -157,6 +175,9 @@ puts "macro leaf buffers: $macro_buffers"
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+
+# SUBTREES AT THE TRUNK
+balance_trunks {group0 group1 group2 group3 register}
 
 source [file join [file dirname [info script]] tree_arrivals.tcl]
 puts "tree arrivals, slow corner, as built"

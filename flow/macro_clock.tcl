@@ -10,17 +10,23 @@ set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1]
 source [file join [file dirname [info script]] tree_arrivals.tcl]
 
 # MACRO BRANCH TREE
-# The macro leaf buffers hang on the output of the macro multiplexer, and the tree to them is
-# built here on that net alone.
-set macro_net [[[$block findInst macro_clock_buffer_u_geom0] findITerm A] getNet]
+# The macro leaf buffers hang on the output of the macro multiplexer. The branch gets a trunk
+# like the register trees, and its subtrees are built here on the region nets alone.
+source [file join [file dirname [info script]] clock_regions.tcl]
+set regions [clock_regions]
+set macro_nets [build_trunk $regions [$block findInst u_clock_memory.u_mux] memory]
+detailed_placement
+fix_trunks
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -distance_between_buffers 200 \
-    -clk_nets [$macro_net getName]
+    -clk_nets [join $macro_nets]
+name_trunks
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+balance_trunks memory
 
 puts "tree arrivals, slow corner, with the macro branch"
 set arrivals [tree_arrivals]
@@ -91,36 +97,41 @@ if {[llength $ahead]} {
     set arrivals [tree_arrivals]
 }
 
-# GROUP BALANCE
-# The group means must lie within 100 ps of each other at the slow corner. A group that is more
-# than 80 ps ahead of the latest one gets delay at its root, aimed 40 ps short of the latest,
-# so that a buffer cannot overshoot and start another round. The multiplexers keep the RTL's
-# instance names.
-set group_muxes [dict create]
-foreach group {0 1 2 3} {
-    dict set group_muxes $group [get_pins u_clock_group$group.u_mux/X]
-}
-set padding 0
-for {set step 0} {$step < 12} {incr step} {
-    set latest [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {dict get $arrivals $group}]]
-    set early {}
-    foreach group {0 1 2 3} {
-        if {$latest - [dict get $arrivals $group] > 0.08} {
-            lappend early $group
+# PADDING LOOP
+# Pads the tree behind a multiplexer until its mean arrival is within the tolerance of the
+# target, aiming the given margin short of it so that a step cannot overshoot.
+proc pad_to {key mux_pin target tolerance aim prefix} {
+    global arrivals
+    set padding 0
+    for {set step 0} {$step < 12} {incr step} {
+        set lag [expr {$target - [dict get $arrivals $key]}]
+        if {$lag <= $tolerance} {
+            break
         }
-    }
-    if {![llength $early]} {
-        break
-    }
-    foreach group $early {
-        pad_root [dict get $group_muxes $group] [expr {$latest - [dict get $arrivals $group] - 0.04}] group_clock_delay_$padding
+        pad_root $mux_pin [expr {$lag - $aim}] ${prefix}_$padding
         incr padding
+        set arrivals [tree_arrivals]
     }
-    set arrivals [tree_arrivals]
+    return $padding
+}
+
+proc register_mean {arrivals} {
+    return [expr {([dict get $arrivals 0] + [dict get $arrivals 1] + [dict get $arrivals 2] + [dict get $arrivals 3]) / 4}]
+}
+
+# GROUP BALANCE
+# The group means must lie within 100 ps of each other at the slow corner, and at least 1.1 ns
+# behind the macro branch, which cannot be made earlier. A group more than 80 ps ahead of that
+# target gets delay at its root, aimed 40 ps short. The multiplexers keep the RTL's names.
+set target [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {dict get $arrivals $group}] \
+    [expr {[dict get $arrivals macro] + 1.1}]]
+foreach group {0 1 2 3} {
+    set padding [pad_to $group [get_pins u_clock_group$group.u_mux/X] $target 0.08 0.04 group${group}_clock_delay]
+    puts [format "group %d: mean %.3f ns after %d delay cells" $group [dict get $arrivals $group] $padding]
 }
 set means [lmap group {0 1 2 3} {dict get $arrivals $group}]
 set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-puts [format "group means within %.0f ps after %d delay cells" [expr {$spread * 1000}] $padding]
+puts [format "group means within %.0f ps" [expr {$spread * 1000}]]
 if {$spread > 0.1} {
     error [format "group means %.0f ps apart" [expr {$spread * 1000}]]
 }
@@ -129,44 +140,19 @@ if {$spread > 0.1} {
 # The register domain has no timing to the core in functional mode, but it shares chains with
 # group 3 in shift and meets the core at one clock in capture. Its tree is padded to within
 # 100 ps of group 3, which spares the hold cells those paths would need.
-set padding 0
-for {set step 0} {$step < 12} {incr step} {
-    set behind [expr {[dict get $arrivals 3] - [dict get $arrivals reg]}]
-    if {$behind <= 0.1} {
-        break
-    }
-    pad_root [get_pins u_clock_register.u_mux/X] [expr {$behind - 0.05}] register_clock_delay_$padding
-    incr padding
-    set arrivals [tree_arrivals]
-}
+set padding [pad_to reg [get_pins u_clock_register.u_mux/X] [dict get $arrivals 3] 0.1 0.05 register_clock_delay]
 puts [format "register domain %.3f ns behind group 3 after %d delay cells" [expr {[dict get $arrivals 3] - [dict get $arrivals reg]}] $padding]
 
 # MACRO BRANCH OFFSET
 # The branch must arrive 1.0 to 1.2 ns before the mean register arrival (clock plan, R10).
-proc register_mean {arrivals} {
-    set sum 0.0
-    foreach group {0 1 2 3} {
-        set sum [expr {$sum + [dict get $arrivals $group]}]
-    }
-    return [expr {$sum / 4}]
+set padding [pad_to macro [get_pins u_clock_memory.u_mux/X] [expr {[register_mean $arrivals] - 1.1}] 0.1 0.0 macro_clock_delay]
+set offset [expr {[register_mean $arrivals] - [dict get $arrivals macro]}]
+puts [format "macro branch offset %.3f ns after %d delay cells" $offset $padding]
+if {$offset < 1.0 || $offset > 1.2} {
+    error [format "macro branch offset %.3f ns is outside 1.0 to 1.2 ns" $offset]
 }
 
-set macro_mux [get_pins u_clock_memory.u_mux/X]
-set padding 0
-for {set step 0} {$step < 12} {incr step} {
-    set offset [expr {[register_mean $arrivals] - [dict get $arrivals macro]}]
-    puts [format "macro branch offset %.3f ns" $offset]
-    if {$offset <= 1.2} {
-        break
-    }
-    pad_root $macro_mux [expr {$offset - 1.1}] macro_clock_delay_$padding
-    incr padding
-    set arrivals [tree_arrivals]
-}
-set offset [expr {[register_mean $arrivals] - [dict get $arrivals macro]}]
-if {$offset < 1.0 || $offset > 1.2} {
-    error [format "macro branch offset %.3f ns is outside 1.0 to 1.2 ns after %d delay cells" $offset $padding]
-}
+check_clock_regions $regions
 
 # SUPPLY PINS OF NEW CELLS
 global_connect
