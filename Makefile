@@ -17,7 +17,7 @@ OPENROAD     = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 KIT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 KIT_LIBS := $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 
-.PHONY: synth floorplan scan pdn place stitch cts repair route eco final gds views check-floorplan picture ci ci-function ci-layout clean FORCE
+.PHONY: synth floorplan scan pdn place stitch cts repair route eco final gds views check-address-map check-floorplan picture ci ci-function ci-layout clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -180,6 +180,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(KLAYOUT_TECH)
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
 	mv $(BUILD_DIR)/final.part.gds $@
 
+# ADDRESS MAP
+# The table address map of the interface document against the RTL's decode, in simulation.
+check-address-map:
+	python3 scripts/check_address_map.py --build $(BUILD_DIR)/address_map
+
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(BUILD)/place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/place.odb $(BUILD)/1_synth.v
@@ -247,6 +252,7 @@ ci:
 
 ci-function:
 	python3 model/aquifer_model.py --self-test
+	python3 scripts/check_address_map.py --build $(BUILD_DIR)/address_map
 	signoff run signoff/aquifer_tf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
 
 ci-layout: $(BUILD)/place.odb

@@ -257,49 +257,209 @@ Addresses are 16-bit word addresses. Each access moves 32 bits.
    * - ``[7:0]``
      - entry
 
+The fourteen tables have 256 entries each. A geometry entry is 64 bits wide and
+takes two addresses, so the tables fill nineteen ranges of 256 words, listed
+below with the control page. Every other address is unmapped. The entry of a
+table is the candidate field that the datapath reads it with: the hit pattern,
+drift time or segment ID of the superlayer, or for the arc table the curvature
+code ``min(255, |kappa| >> (W-12))`` of the specification.
+
 .. list-table:: Tables
    :header-rows: 1
 
-   * - Kind, table
+   * - Addresses
+     - Table
      - Macro
-     - Address of the entry
-     - Fields of the 32-bit data
-   * - LR 0
+     - Entry
+     - Word
+   * - ``0x0000`` to ``0x00FF``
+     - LR 0
      - ``u_lr0``
      - hit pattern
      - ``[3:0]`` SL0, ``[7:4]`` SL2, ``[11:8]`` SL4, ``[15:12]`` SL6
-   * - LR 1
+   * - ``0x0200`` to ``0x02FF``
+     - LR 1
      - ``u_lr1``
      - hit pattern
      - ``[3:0]`` SL8, ``[15:4]`` unused
-   * - LR 2
+   * - ``0x0400`` to ``0x04FF``
+     - LR 2
      - ``u_lr2``
      - hit pattern
      - ``[3:0]`` SL1, ``[7:4]`` SL3, ``[11:8]`` SL5, ``[15:12]`` SL7
-   * - drift 0 to 4
-     - ``u_drift0`` to ``u_drift4``
+   * - ``0x1000`` to ``0x10FF``
+     - drift 0
+     - ``u_drift0``
      - drift time
-     - ``[15:0]`` first, ``[31:16]`` second superlayer of (0, 2), (4, 6), (8, -),
-       (1, 3), (5, 7)
-   * - geometry 0 to 4, half 0
-     - ``u_geom0`` to ``u_geom4``
+     - ``[15:0]`` SL0, ``[31:16]`` SL2
+   * - ``0x1200`` to ``0x12FF``
+     - drift 1
+     - ``u_drift1``
+     - drift time
+     - ``[15:0]`` SL4, ``[31:16]`` SL6
+   * - ``0x1400`` to ``0x14FF``
+     - drift 2
+     - ``u_drift2``
+     - drift time
+     - ``[15:0]`` SL8, ``[31:16]`` unused
+   * - ``0x1600`` to ``0x16FF``
+     - drift 3
+     - ``u_drift3``
+     - drift time
+     - ``[15:0]`` SL1, ``[31:16]`` SL3
+   * - ``0x1800`` to ``0x18FF``
+     - drift 4
+     - ``u_drift4``
+     - drift time
+     - ``[15:0]`` SL5, ``[31:16]`` SL7
+   * - ``0x2000`` to ``0x20FF``
+     - geometry 0, half 0
+     - ``u_geom0``
      - segment ID
-     - first superlayer of the pair: axial ``[15:0]`` u, ``[31:16]`` v;
-       stereo ``[15:0]`` phi at z = 0, ``[31:16]`` kz
-   * - geometry 0 to 4, half 1
-     - same
+     - ``[31:0]`` SL0
+   * - ``0x2100`` to ``0x21FF``
+     - geometry 0, half 1
+     - ``u_geom0``
      - segment ID
-     - second superlayer of the pair, same fields
-   * - arc
+     - ``[31:0]`` SL2
+   * - ``0x2200`` to ``0x22FF``
+     - geometry 1, half 0
+     - ``u_geom1``
+     - segment ID
+     - ``[31:0]`` SL4
+   * - ``0x2300`` to ``0x23FF``
+     - geometry 1, half 1
+     - ``u_geom1``
+     - segment ID
+     - ``[31:0]`` SL6
+   * - ``0x2400`` to ``0x24FF``
+     - geometry 2, half 0
+     - ``u_geom2``
+     - segment ID
+     - ``[31:0]`` SL8
+   * - ``0x2500`` to ``0x25FF``
+     - geometry 2, half 1
+     - ``u_geom2``
+     - segment ID
+     - ``[31:0]`` unused
+   * - ``0x2600`` to ``0x26FF``
+     - geometry 3, half 0
+     - ``u_geom3``
+     - segment ID
+     - ``[31:0]`` SL1
+   * - ``0x2700`` to ``0x27FF``
+     - geometry 3, half 1
+     - ``u_geom3``
+     - segment ID
+     - ``[31:0]`` SL3
+   * - ``0x2800`` to ``0x28FF``
+     - geometry 4, half 0
+     - ``u_geom4``
+     - segment ID
+     - ``[31:0]`` SL5
+   * - ``0x2900`` to ``0x29FF``
+     - geometry 4, half 1
+     - ``u_geom4``
+     - segment ID
+     - ``[31:0]`` SL7
+   * - ``0x3000`` to ``0x30FF``
+     - arc
      - ``u_arc``
      - curvature code
      - ``[7:0]`` SL1, ``[15:8]`` SL3, ``[23:16]`` SL5, ``[31:24]`` SL7
+   * - ``0x4000`` to ``0x4006``
+     - control page
+     - none
+     - register
+     - see Control page
 
-An LR field holds the weight code in bits 1:0 (weight 1, 2, 4 or 8) and the
-left flag in bit 2; bit 3 is ignored. LR words are 16 bits: bits 31:16 of a
-write are ignored and read as zero. Unused fields are stored and read back
-like the others. Table contents are undefined at power-up and survive both
-resets; BIST overwrites them.
+Each superlayer has one field in each of its LR, drift and geometry tables, and
+a stereo superlayer also has one in the arc table:
+
+.. list-table:: Fields
+   :header-rows: 1
+
+   * - Table
+     - Bits
+     - Content
+   * - LR
+     - 4
+     - ``[1:0]`` weight code (weight 1, 2, 4 or 8), ``[2]`` left flag, ``[3]`` ignored
+   * - drift
+     - 16
+     - drift angle ``d``
+   * - geometry, axial superlayer
+     - 32
+     - ``[15:0]`` wire ``u``, ``[31:16]`` wire ``v``
+   * - geometry, stereo superlayer
+     - 32
+     - ``[15:0]`` wire azimuth at z = 0, ``[31:16]`` ``kz``
+   * - arc
+     - 8
+     - unsigned offset of the arc length from the superlayer's radius
+
+Scales and signs are those of the specification. LR words are 16 bits: bits
+31:16 of a write are ignored and read as zero. Unused fields are stored and
+read back like the others, and no superlayer reads them.
+
+Loading
+~~~~~~~
+
+Table contents are undefined at power-up and survive both resets. BIST
+overwrites them. Firmware loads the tables with the fitter disabled, so no
+candidate reads a table while it is loaded:
+
+* After power-up, every word of every table is written (19 ranges of 256, 4,864
+  writes), in any order, and ``CTRL`` bit 0 is set once the last write has its
+  ``reg_ack``.
+* A core reset keeps the tables and clears the enable, so only ``CTRL`` is
+  written again. A core reset during BIST stops it and leaves the tables
+  undefined, so they are loaded again as after power-up.
+* A register reset keeps the tables and the enable. A write that the reset
+  interrupted has landed whole or not at all, so firmware writes that word
+  again.
+* BIST clears the enable and leaves the last March data in every table. Once
+  ``STATUS`` shows BIST no longer busy, all 4,864 words are written again
+  before the enable is set. Table writes while BIST is busy get ``reg_err``.
+
+A table can also be written while candidates are accepted, with the outcome
+given under Ordering and collisions. A field never spans two words, so a
+candidate never sees half of a field, but it can see the new word of one table
+and the old word of another. Changes that must reach the candidates together
+are therefore written with the enable clear.
+
+Read-back
+~~~~~~~~~
+
+A read returns the word as written, with bits 31:16 of an LR word zero. Reads
+and writes of a table take the access time given under Register port. Counted
+from the ``core_clk`` edge that captures the request in the core, a table
+access to a free macro loads these registers in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - table request, after the decode
+   * - 2
+     - macro pin registers
+   * - 3
+     - macro, which starts the read or write
+   * - 4
+     - capture register
+   * - 5
+     - read word of the macro's row
+   * - 6
+     - read word in the register core
+   * - 7
+     - acknowledge, error flag and read data
+
+The access is issued only in a cycle in which the datapath does not read the
+macro, so a candidate in the pipeline can delay edges 2 to 7 by up to four
+edges. With no candidate in the pipeline the acknowledge is loaded 7 core
+cycles after the capture. A write is in the macro by then.
 
 Control page
 ------------

@@ -68,6 +68,10 @@ module aquifer_tf_tb;
   localparam int          DROP          = 2;   // no track expected
   localparam int          REG_TIMEOUT   = 400; // reg_clk cycles
   localparam int          HOLD_CYCLES   = 8;   // reg_clk cycles of reg_req after reg_ack
+  localparam int          CAPTURE_EDGES = 3;   // core_clk edges from the request register to the capture
+  localparam int          ACCESS_CYCLES = 11;  // table access, capture to acknowledge
+  localparam int          SLOT_WAIT     = 4;   // of them waiting for a free macro cycle
+  localparam int          QUIET_EDGES   = 40;  // core_clk edges after a candidate in which it can read a table
   localparam real         REG_PERIOD    = 50.0;
   localparam logic [15:0] ID            = 16'h4000;
   localparam logic [15:0] CTRL          = 16'h4001;
@@ -149,9 +153,31 @@ module aquifer_tf_tb;
     forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
+  // ACCESS TIME STATE
+  bit          timed_open = 0;
+  bit          timed_write = 0;
+  logic [15:0] timed_address = '0;
+  logic        timed_req_before = 0;
+  int unsigned timed_load_edge = 0;
+  int          timed_cycles = 0;
+  int          timed_after = -1;      // reg_clk edges since the latest allowed acknowledge
+  int          timed_free = 0;
+  int          timed_waiting = 0;
+  int unsigned last_candidate_edge = 0;
+  realtime     last_reset_change = 0.0;
+
   always @(posedge core_clk) begin
     core_edge++;
     last_core_rise = $realtime;
+
+    // A candidate near the access may hold its macro for up to four cycles.
+    if (cand_valid === 1'b1) begin
+      last_candidate_edge = core_edge;
+      if (timed_open && timed_after < 0)
+        timed_cycles = ACCESS_CYCLES;
+    end
+    if (timed_open && timed_after < 0 && core_edge >= timed_load_edge + CAPTURE_EDGES + timed_cycles)
+      timed_after = 0;
   end
 
   // REPORTING
@@ -174,6 +200,10 @@ module aquifer_tf_tb;
   task automatic finish_run();
     if (expect_queue.size() != 0)
       fail($sformatf("%0d expected tracks never left", expect_queue.size()));
+    $display("access time: %0d table accesses timed with the macros free, %0d with candidates",
+             timed_free, timed_waiting);
+    if (test_name == "regs" && (timed_free == 0 || timed_waiting == 0))
+      fail("the regs run timed no table access with the macros free or none with candidates");
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -406,6 +436,50 @@ module aquifer_tf_tb;
     ack_before = reg_ack;
     req_before = reg_req;
     answer_before = {reg_err, reg_rdata};
+  end
+
+  // TABLE ACCESS TIME
+  // The request register loads at the first reg_clk edge with reg_req high, the core captures
+  // the access at the third core_clk edge after that, and its acknowledge may come at most
+  // ACCESS_CYCLES later, or ACCESS_CYCLES - SLOT_WAIT when no candidate reads the tables. reg_ack
+  // follows at the third reg_clk edge after the acknowledge, so it must be seen at the fourth.
+  // Accesses within ten reg_clk cycles of a reset are not timed.
+  always @(posedge core_rst_n or negedge core_rst_n or posedge reg_rst_n or negedge reg_rst_n) begin
+    last_reset_change = $realtime;
+    timed_open = 1'b0;
+  end
+
+  always @(posedge reg_clk) begin
+    string access_kind;
+    access_kind = timed_write ? "write" : "read";
+    if (timed_open) begin
+      if (reg_ack === 1'b1) begin
+        timed_open = 1'b0;
+        if (timed_cycles == ACCESS_CYCLES)
+          timed_waiting++;
+        else
+          timed_free++;
+      end else if (reg_req !== 1'b1) begin
+        timed_open = 1'b0;
+      end else if (timed_after >= 3) begin
+        fail($sformatf("reg_ack of the %s of %04h later than %0d core cycles after the capture",
+                       access_kind, timed_address, timed_cycles));
+        timed_open = 1'b0;
+      end else if (timed_after >= 0) begin
+        timed_after++;
+      end
+    end else if (reg_judge && reg_req === 1'b1 && timed_req_before !== 1'b1 && reg_ack === 1'b0
+                 && reg_addr[15:12] < 4'h4 && core_rst_n === 1'b1 && reg_rst_n === 1'b1
+                 && $realtime - last_reset_change > 10 * REG_PERIOD) begin
+      timed_open = 1'b1;
+      timed_write = reg_we;
+      timed_address = reg_addr;
+      timed_load_edge = core_edge;
+      timed_after = -1;
+      timed_cycles = (int'(core_edge) - int'(last_candidate_edge) > QUIET_EDGES) ? ACCESS_CYCLES - SLOT_WAIT
+                                                                            : ACCESS_CYCLES;
+    end
+    timed_req_before = reg_req;
   end
 
   // REGISTER MASTER
@@ -999,6 +1073,35 @@ module aquifer_tf_tb;
     reg_write(DROPPED, 32'h0);
   endtask
 
+  // Reads of LR 0 that wait the longest. The candidate is taken at the edge that captures the
+  // read, so its axial hits hold the macro in the four cycles in which the read would issue.
+  task automatic longest_waits(input int line);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] word;
+    logic err;
+
+    word = stim_mem[WORKLOAD*MAX_LINES+line][31:0];
+    address = table_address(0, 0, 0, int'(word[15:8]));
+    for (int n = 0; n < 24; n++) begin
+      fork
+        reg_access(1'b0, address, 32'h0, value, err);
+        begin
+          @(posedge reg_req);
+          @(posedge reg_clk);
+          repeat (CAPTURE_EDGES - 1) @(posedge core_clk);
+          present(WORKLOAD, line, STRICT);
+          idle_cycle();
+        end
+      join
+      if (err !== 1'b0 || value !== shadow[address])
+        fail($sformatf("read of %04h behind a candidate: %08h err %b, expected %08h", address, value, err,
+                       shadow[address]));
+    end
+    wait_drain("reads behind a candidate");
+    $display("regs: 24 reads of %04h behind a candidate", address);
+  endtask
+
   task automatic run_regs();
     bit used [19][256];
     logic [15:0] addresses [$];
@@ -1064,6 +1167,7 @@ module aquifer_tf_tb;
       fail($sformatf("STATUS %08h after the traffic, expected 00000000", value));
     check_dropped(0, "repeated candidate");
     $display("regs: %0d copies of workload line %0d, %0d table words in use", tracks_received, line, addresses.size());
+    longest_waits(line);
 
     // Enable cleared while candidates are in flight
     clear_dropped();
@@ -1142,10 +1246,11 @@ module aquifer_tf_tb;
     join
     served_before = (ack_seen_time - REG_PERIOD / 2.0) < core_release_time;
 
-    // Two reg_clk cycles after the request it has crossed both synchronizers
-    // and been served (at most seven core cycles), so its reg_ack must come
-    // during the reset. A reset 1.3 ns after the request acts before the
-    // request reaches the core.
+    // Without traffic an access is acknowledged by the core at most ten core
+    // cycles after the request register loads, half a reg_clk cycle after the
+    // request. A core reset two reg_clk cycles after the request therefore
+    // comes after it, and its reg_ack must come during the reset. A reset
+    // 1.3 ns after the request acts before the request reaches the core.
     if (offset >= 2 && !served_before)
       fail($sformatf("%04h, core reset %0d reg_clk cycles after the request: reg_ack only after the release",
                      address, offset));
