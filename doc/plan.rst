@@ -461,18 +461,21 @@ their registers. All multiplexers sit next to the clock pins.
 
 Group membership is set in the RTL by pipeline stage and chosen by flop count,
 so that each group holds 8 chains and 25 % of the scan flops. Where a whole unit
-does not fit, one of its stages has a clock input of its own: the circle
-solver's two sum multipliers (``product_clk``) and the line fit's hit store
-(``store_clk``). Every flop is a scan flop except the first stages of the four
-synchronizers. With eight chains in each group, shares between 24.5 and 25.5 %
-keep the longest chain within 4.1 % of the shortest, inside the 5 % allowed.
-The floorplan and scan-target check (``scripts/check_floorplan.py``) traces each
-flop's clock pin back to its multiplexer and checks the shares on every
-synthesized netlist.
+does not fit, some of its stages have a clock input of their own: the axial
+unit's linear sums (``linear_sum_clk``) and its square products and sums
+(``square_sum_clk``), the circle solver's two sum multipliers (``product_clk``)
+and the output register (``track_clk``). Every flop is a scan flop except the
+first stages of the four synchronizers. With eight chains in each group, shares
+between 24.5 and 25.5 % keep the longest chain within 4.1 % of the shortest,
+inside the 5 % allowed. The floorplan and scan-target check
+(``scripts/check_floorplan.py``) traces each flop's clock pin back to its
+multiplexer and checks the shares on every synthesized netlist.
 
-The counts below come from the netlist of ``make synth`` at ``FIT_WIDTH`` 14.
-The datapath stages grow with ``FIT_WIDTH`` while the input and the macro
-registers do not, so the split is measured again whenever the width changes.
+The counts below come from the scan stage of ``make synth floorplan scan
+BUILD=build/h_bal`` at ``FIT_WIDTH`` 14, with the wrappers' pin registers kept
+by ``flow/synth_registers.tcl`` (9012 scan flops). The datapath stages grow
+with ``FIT_WIDTH`` while the input and the macro registers do not, so the split
+is measured again whenever the width or the synthesis settings change.
 
 .. list-table::
    :header-rows: 1
@@ -482,23 +485,25 @@ registers do not, so the split is measured again whenever the width changes.
      - Scan flops
      - Share
    * - 0
-     - SRAM wrappers (775), table access (3), BIST (40), core reset
-       synchronizer (1), axial unit (622), output (267), line-fit hit store (292)
-     - 2000
-     - 25.09 %
+     - SRAM wrappers (1644), BIST (40), core reset synchronizer (1), axial
+       unit without its square products and its sums Sx, Sy, Sxx and Sxy (381),
+       circle-result ring of the output unit (170)
+     - 2236
+     - 24.81 %
    * - 1
-     - input with its slot rings (1667), register core (103), circle-solver
-       sum multipliers (230)
-     - 2000
-     - 25.09 %
+     - input with its slot rings (1671), register core (135), table access
+       (133), circle-solver sum multipliers (230), output register (97)
+     - 2266
+     - 25.14 %
    * - 2
-     - table unit (9), stereo unit (763), line fit without its hit store (1209)
-     - 1981
-     - 24.86 %
+     - table unit (9), stereo unit (765), line fit (1495)
+     - 2269
+     - 25.18 %
    * - 3
-     - circle solver without its sum multipliers (1903), register domain (86)
-     - 1989
-     - 24.96 %
+     - circle solver without its sum multipliers (1913), axial square products
+       (146), axial sums Sx, Sy, Sxx and Sxy (96), register domain (86)
+     - 2241
+     - 24.87 %
 
 The macro branch is built earlier than the mean register arrival, so that the
 pin registers meet the macro's hold time and the capture registers get the
@@ -716,7 +721,7 @@ The RTL is frozen at commit 32de1ea, the one the third full pass was built from.
 an RTL change needs a reason from a report, a review or a failing test, written in its commit
 message and in a run record under runs/.
 
-Two changes followed the freeze:
+Three changes followed the freeze:
 
 * Register read-back. After the ECO of the fourth pass every remaining setup miss ended on the
   register core's read-data register (103 endpoints, worst -6.296 ns at the slow corner, in the
@@ -733,6 +738,12 @@ Two changes followed the freeze:
   M2, about 1,820 um against 330 um in a straight line. The register is now split into an axial
   half and a stereo half, each with its own gate on the same enable. The axial hit bits of the
   mask are held in both halves, and the function is unchanged.
+* Scan group balance. Synthesis now keeps the pin registers of all fourteen SRAM wrappers
+  instead of merging equal ones (``flow/synth_registers.tcl``), which put 2904 of 9013 scan flops
+  (32.2 %) in group 0 in ``build/h_synth``. The table access and the output register moved to
+  group 1, the line fit's hit store to group 2 and the axial square products and sums to group 3,
+  which gives 24.81 to 25.18 % per group in ``build/h_bal``. Only the clocks of these registers
+  changed.
 
 
 Routing and ECO

@@ -40,8 +40,8 @@ module aquifer_tf
   // Each scan group has its own multiplexer at the clock pins. The macro branch takes the scan
   // clock of group 0, which holds the pin and capture registers. Pipeline stages are spread over
   // the groups by flop count, so that each group shifts a quarter of the scan flops. The axial
-  // unit's sums, the solver's sum multipliers and the line fit's hit store have clock inputs of
-  // their own for this.
+  // unit's products and sums, the solver's sum multipliers and the output register have clock
+  // inputs of their own for this.
   logic clk_group0;
   logic clk_group1;
   logic clk_group2;
@@ -299,7 +299,7 @@ module aquifer_tf
   ) u_axial_unit (
     .clk            (clk_group0),
     .linear_sum_clk (clk_group3),
-    .square_sum_clk (clk_group2),
+    .square_sum_clk (clk_group3),
     .rst            (core_rst),
     .test_mode      (test_mode),
     .ax_valid       (ax_valid),
@@ -411,7 +411,6 @@ module aquifer_tf
     .W (W)
   ) u_line_fit (
     .clk            (clk_group2),
-    .store_clk      (clk_group0),
     .rst            (core_rst),
     .test_mode      (test_mode),
     .st_hit_valid   (st_hit_valid),
@@ -439,6 +438,7 @@ module aquifer_tf
     .CHI_WIDTH (28)
   ) u_output (
     .clk         (clk_group0),
+    .track_clk   (clk_group1),
     .rst         (core_rst),
     .test_mode   (test_mode),
     .stage_valid (stage_valid),
@@ -465,7 +465,7 @@ module aquifer_tf
   logic             write_high;
 
   tf_table_access u_table_access (
-    .clk             (clk_group0),
+    .clk             (clk_group1),
     .rst             (core_rst),
     .dp_rd           (dp_rd),
     .dp_addr         (dp_addr),

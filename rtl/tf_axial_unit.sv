@@ -4,7 +4,7 @@ module tf_axial_unit #(
 ) (
   input  logic                  clk,
   input  logic                  linear_sum_clk,  // Sx and Sy
-  input  logic                  square_sum_clk,  // Sxx and Sxy
+  input  logic                  square_sum_clk,  // u*u and u*v, Sxx and Sxy
   input  logic                  rst,
   input  logic                  test_mode,
 
@@ -76,7 +76,7 @@ module tf_axial_unit #(
   );
 
   tf_clock_gate u_square_gate (
-    .clk         (clk),
+    .clk         (square_sum_clk),
     .enable      (valid_stage[2] | valid_stage[3]),
     .test_enable (test_mode),
     .gclk        (square_clk)
@@ -268,8 +268,8 @@ module tf_axial_unit #(
   assign term_sxy = present_s4 ? scaled_uv : '0;
 
   // ACCUMULATORS
-  // The linear and square sums have clock inputs of their own, each with a gate on the same
-  // enable, which the top puts in other scan groups.
+  // The linear sums, and the square sums with their products, have clock inputs of their own,
+  // which the top puts in other scan groups.
   logic                           count_term;
   logic [COUNT_WIDTH-1:0]         count_sum;
   logic signed [WEIGHT_WIDTH-1:0] sum_s0;

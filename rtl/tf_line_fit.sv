@@ -3,7 +3,6 @@ module tf_line_fit #(
   parameter int W = 16
 ) (
   input  logic                  clk,
-  input  logic                  store_clk,       // hit store
   input  logic                  rst,
   input  logic                  test_mode,
   input  logic                  st_hit_valid,    // cycles 37 to 40, hit j in 37+j
@@ -52,13 +51,12 @@ module tf_line_fit #(
 
   // HITS
   // The stream shifts into the first bank, which is copied at 43 for the
-  // products and at 49 for the errors and weights. The store has a clock
-  // input of its own, which the top puts in another scan group.
+  // products and at 49 for the errors and weights.
   logic [HIT_BITS-1:0] hit_stream [HITS];
   logic [HIT_BITS-1:0] hit_mid [HITS];
   logic [HIT_BITS-1:0] hit_late [HITS];
 
-  always_ff @(posedge store_clk) begin
+  always_ff @(posedge clk) begin
     if (st_hit_valid) begin
       hit_stream[HITS-1] <= {st_hit_present, st_hit_weight, st_hit_z, st_hit_s};
       for (int j = 0; j < HITS - 1; j++) begin

@@ -6,6 +6,7 @@ module tf_output
   parameter int CHI_WIDTH = 28
 ) (
   input  logic                 clk,
+  input  logic                 track_clk,  // output register
   input  logic                 rst,
   input  logic                 test_mode,
   // Each unit reads only the stages it works in.
@@ -169,11 +170,12 @@ module tf_output
   end
 
   // OUTPUT REGISTER
+  // The register has a clock input of its own, which the top puts in another scan group.
   logic         output_clk;
   logic [103:0] track_word;
 
   tf_clock_gate u_output_gate (
-    .clk         (clk),
+    .clk         (track_clk),
     .enable      (stage_valid[53]),
     .test_enable (test_mode),
     .gclk        (output_clk)
@@ -193,7 +195,7 @@ module tf_output
     trk_data <= track_word;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (rst) begin
       trk_valid <= 1'b0;
     end else begin
