@@ -42,7 +42,7 @@ define stamp
 endef
 
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(VERILOG_FILES) $(wildcard design.json) flow/config.mk $(LIB_FILES))
+	$(call stamp,$(VERILOG_FILES) $(wildcard design.json) flow/config.mk flow/synth_registers.tcl $(LIB_FILES))
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl flow/setup.tcl flow/config.mk $(KIT_LEFS) $(KIT_LIBS))

@@ -47,6 +47,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7300
 export REMOVE_ABC_BUFFERS    = 1
 export NUM_CORES             = 4
 
+# Register arrays keep the RTL's word names, and the SRAM wrappers' pin registers are never merged.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_registers.tcl
+
 # PHYSICAL
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
