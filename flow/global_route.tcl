@@ -84,22 +84,48 @@ check_placement
 
 # GLOBAL ROUTE
 # Metal2 is kept lighter than the upper layers, which makes detailed routing much quicker.
-# The overflow left after 30 rounds is handed to the detailed router and reported here. In
-# the third pass it sat in the gcells over rows M1 and M2, where only the gaps between macros
-# and TopMetal1 cross vertically, and 100 rounds had not removed it after 40 minutes.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $build congestion.rpt] -verbose
 
+# REPAIR WITH GLOBAL-ROUTE PARASITICS
+# Placement parasitics read -0.417 ns here in the fourth pass, and its routed extraction -10.65 ns
+# with 920 slew misses on the same design, so repair runs again on the routed estimate.
+estimate_parasitics -global_routing
+puts "timing at global route, before repair"
+report_stage_timing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build congestion.rpt]
+check_placement
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+puts "timing at global route, after repair"
+report_stage_timing
+report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -format end \
+    > [file join $build global_route_endpoints.rpt]
+
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas
 
-write_db $::env(OUTPUT)
+# OVERFLOW
+# Every incremental route rewrites the congestion report, so it holds what is left at the end.
+set report [open [file join $build congestion.rpt]]
+set overflow 0
+set gcells 0
+foreach line [split [read $report] \n] {
+    if {[regexp {overflow:(\d+)} $line -> count]} {
+        incr overflow $count
+        incr gcells
+    }
+}
+close $report
+puts "global route overflow at the end: $overflow in $gcells gcells"
 
-# TIMING AT GLOBAL ROUTE
-# Antenna repair with jumpers leaves no global routing to estimate from (EST-0005), so this
-# report uses placement parasitics.
-estimate_parasitics -placement
-report_stage_timing
+write_db $::env(OUTPUT)
