@@ -41,11 +41,10 @@ proc clock_root {iterm side} {
 # REBUFFER CHAINS
 # Setup repair strings one-load buffers (rebuffer*) along some side paths, about 0.1 ns each,
 # up to 27 in a row in the second pass. Every rebuffer that feeds or is fed by another is taken
-# out. The nets that were around them are returned, for routing again.
+# out.
 proc remove_rebuffer_chains {} {
     set block [ord::get_db_block]
     set names {}
-    set nets {}
     foreach inst [$block getInsts] {
         if {![string match rebuffer* [$inst getName]]} {
             continue
@@ -61,12 +60,10 @@ proc remove_rebuffer_chains {} {
         }
         if {$linked} {
             lappend names [$inst getName]
-            lappend nets [$input getName] [$output getName]
         }
     }
     puts "rebuffer chain cells removed: [llength $names]"
     if {[llength $names]} {
         remove_buffers {*}$names
     }
-    return [lsort -unique $nets]
 }
