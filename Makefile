@@ -45,7 +45,7 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(VERILOG_FILES) $(wildcard design.json) flow/config.mk flow/synth_registers.tcl $(LIB_FILES))
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/setup.tcl flow/config.mk $(KIT_LEFS) $(KIT_LIBS))
+	$(call stamp,$< flow/floorplan.tcl flow/pins.tcl flow/setup.tcl flow/config.mk $(KIT_LEFS) $(KIT_LIBS))
 
 $(BUILD)/scan.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$< flow/scan_replace.tcl flow/netlist.tcl flow/setup.tcl)
@@ -54,7 +54,7 @@ $(BUILD)/pdn.stamp: $(BUILD)/scan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl flow/setup.tcl)
 
 $(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/setup.tcl flow/config.mk constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/place.tcl flow/pins.tcl flow/setup.tcl flow/config.mk constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/stitch.stamp: $(BUILD)/place.odb FORCE
 	$(call stamp,$< flow/stitch.tcl flow/netlist.tcl flow/setup.tcl)

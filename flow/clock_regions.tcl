@@ -103,7 +103,7 @@ proc sink_region {regions iterm} {
 # For each region the multiplexer drives a buf_16 beside it, and that drives the region's
 # trunk buffer over the net clock_trunk_TREE_REGION, two points that no Steiner tree can lead
 # round a row. The lower trunk buffer stands under the gap, just clear of the halo of row M2,
-# so that its trunk runs straight down the gap. The others stand at the centre of their sinks,
+# and the trunk passes a buffer at the top of the gap on its way down. The others stand at the centre of their sinks,
 # kept clear of the rows. Returns the region nets, clock_tap_TREE_REGION.
 proc build_trunk {regions mux tree} {
     set block [ord::get_db_block]
@@ -150,10 +150,23 @@ proc build_trunk {regions mux tree} {
         $driver setLocation {*}[$mux getLocation]
         $driver setPlacementStatus PLACED
 
+        # A second buffer at the top of the gap keeps the crossing a short two-point net. A trunk
+        # of 960 um from the multiplexers was routed round the east end of the rows in a trial.
+        set feed $trunk
+        if {$region eq "lower"} {
+            set entry [odb::dbInst_create $block $buffer clock_trunk_${tree}_lower_entry]
+            set feed [odb::dbNet_create $block clock_trunk_${tree}_lower_gap]
+            $feed setSigType CLOCK
+            [$entry findITerm A] connect $trunk
+            [$entry findITerm X] connect $feed
+            $entry setLocation $x [expr {[dict get $regions top] + $clearance}]
+            $entry setPlacementStatus PLACED
+        }
+
         set inst [odb::dbInst_create $block $buffer clock_trunk_${tree}_$region]
         set tap [odb::dbNet_create $block clock_tap_${tree}_$region]
         $tap setSigType CLOCK
-        [$inst findITerm A] connect $trunk
+        [$inst findITerm A] connect $feed
         [$inst findITerm X] connect $tap
         foreach iterm $iterms {
             $iterm disconnect
@@ -340,4 +353,20 @@ proc check_clock_regions {regions} {
         error "clock nets across rows M1 and M2: [join $crossing {, }]"
     }
     puts "no clock net but the trunks crosses rows M1 and M2"
+}
+
+# Every register, clock gate and macro must have its clock pin on a net.
+proc check_clock_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach name {CLK A_CLK A_BIST_CLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/$name
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "clock pins on no net: [join $open {, }]"
+    }
 }

@@ -65,6 +65,25 @@ set tree_options {
 clock_tree_synthesis {*}$tree_options -clk_nets [join $clock_nets] -repair_clock_nets
 name_trunks
 
+# GATE CLONES
+# The tree builder clones a clock gate whose registers it splits, and leaves the clone's clock
+# input on no net when the gate's input net is built in the same run. Each clone takes the
+# clock net of its original.
+foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original] || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL"} {
+        set source [$block findInst $original]
+        if {$source eq "NULL"} {
+            error "clock gate clone [$inst getName] has no original"
+        }
+        $clock connect [[$source findITerm CLK] getNet]
+        puts "clock gate clone [$inst getName] takes the clock of $original"
+    }
+}
+
 # FANOUT OF TREE NETS
 # On a small tree the builder makes no H-tree level, so its root drives every leaf cluster:
 # 16 or 32 in the third pass, against the kit's limit of 8. Such a net's loads are split by
@@ -91,7 +110,7 @@ foreach net [$block getNets] {
         continue
     }
     lassign [driver_of $net] kind driver
-    if {$kind ne "pin" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    if {$kind ne "pin" || ![regexp {^(clkbuf|clone)_} [[$driver getInst] getName]]} {
         continue
     }
     set points {}
@@ -112,6 +131,9 @@ foreach net [$block getNets] {
         error "clock net [$net getName]: [llength $points] loads need more than one new level"
     }
     set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
     set index 0
     foreach part $parts {
         set name "[$net getName]_split$index"
@@ -178,6 +200,7 @@ estimate_parasitics -placement
 
 # SUBTREES AT THE TRUNK
 balance_trunks {group0 group1 group2 group3 register}
+check_clock_pins
 
 source [file join [file dirname [info script]] tree_arrivals.tcl]
 puts "tree arrivals, slow corner, as built"

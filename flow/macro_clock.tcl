@@ -99,7 +99,7 @@ if {[llength $ahead]} {
 
 # PADDING LOOP
 # Pads the tree behind a multiplexer until its mean arrival is within the tolerance of the
-# target, aiming the given margin short of it so that a step cannot overshoot.
+# target, aiming the given margin short of it.
 proc pad_to {key mux_pin target tolerance aim prefix} {
     global arrivals
     set padding 0
@@ -123,18 +123,22 @@ proc register_mean {arrivals} {
 # The group means must lie within 100 ps of each other at the slow corner, and at least 1.1 ns
 # behind the macro branch, which cannot be made earlier. A group more than 80 ps ahead of that
 # target gets delay at its root, aimed 40 ps short. The multiplexers keep the RTL's names.
-set target [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {dict get $arrivals $group}] \
-    [expr {[dict get $arrivals macro] + 1.1}]]
-foreach group {0 1 2 3} {
-    set padding [pad_to $group [get_pins u_clock_group$group.u_mux/X] $target 0.08 0.04 group${group}_clock_delay]
-    puts [format "group %d: mean %.3f ns after %d delay cells" $group [dict get $arrivals $group] $padding]
+# A step can pass the target, so the target is taken again from the latest group each round.
+set padding 0
+for {set round 0} {$round < 12} {incr round} {
+    set target [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {dict get $arrivals $group}] \
+        [expr {[dict get $arrivals macro] + 1.1}]]
+    set early [lmap group {0 1 2 3} {expr {$target - [dict get $arrivals $group] > 0.08 ? $group : [continue]}}]
+    if {![llength $early]} {
+        break
+    }
+    foreach group $early {
+        pad_root [get_pins u_clock_group$group.u_mux/X] [expr {$target - [dict get $arrivals $group] - 0.04}] group_clock_delay_$padding
+        incr padding
+    }
+    set arrivals [tree_arrivals]
 }
-set means [lmap group {0 1 2 3} {dict get $arrivals $group}]
-set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-puts [format "group means within %.0f ps" [expr {$spread * 1000}]]
-if {$spread > 0.1} {
-    error [format "group means %.0f ps apart" [expr {$spread * 1000}]]
-}
+puts "group delay cells: $padding"
 
 # REGISTER DOMAIN
 # The register domain has no timing to the core in functional mode, but it shares chains with
@@ -146,13 +150,23 @@ puts [format "register domain %.3f ns behind group 3 after %d delay cells" [expr
 # MACRO BRANCH OFFSET
 # The branch must arrive 1.0 to 1.2 ns before the mean register arrival (clock plan, R10).
 set padding [pad_to macro [get_pins u_clock_memory.u_mux/X] [expr {[register_mean $arrivals] - 1.1}] 0.1 0.0 macro_clock_delay]
+puts "macro branch delay cells: $padding"
+
+# TREE BARS
+# Each padding step moves the other trees slightly through legalization, so the bars are
+# checked once all of them are done.
+set means [lmap group {0 1 2 3} {dict get $arrivals $group}]
+set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+set register_lag [expr {[dict get $arrivals 3] - [dict get $arrivals reg]}]
 set offset [expr {[register_mean $arrivals] - [dict get $arrivals macro]}]
-puts [format "macro branch offset %.3f ns after %d delay cells" $offset $padding]
-if {$offset < 1.0 || $offset > 1.2} {
-    error [format "macro branch offset %.3f ns is outside 1.0 to 1.2 ns" $offset]
+puts [format "group means within %.0f ps, register domain %.3f ns behind group 3, macro branch offset %.3f ns" \
+    [expr {$spread * 1000}] $register_lag $offset]
+if {$spread > 0.1 || abs($register_lag) > 0.1 || $offset < 1.0 || $offset > 1.2} {
+    error "clock trees outside their bars: group means within 100 ps, register domain within 100 ps of group 3, macro branch 1.0 to 1.2 ns early"
 }
 
 check_clock_regions $regions
+check_clock_pins
 
 # SUPPLY PINS OF NEW CELLS
 global_connect

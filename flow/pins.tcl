@@ -32,5 +32,14 @@ for {set bit 216} {$bit < 232} {incr bit} {
 set_io_pin_constraint -pin_names [get_ports $axial_pins] -region left:$upper_low-$upper_high
 set_io_pin_constraint -pin_names [get_ports $stereo_pins] -region left:$lower_low-$lower_high
 set_io_pin_constraint -pin_names [get_ports {trk_valid trk_data[*]}] -region right:$lower_low-$lower_high
-set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n reg_* scan_* test_mode}] -region top:$north_low-$north_high
+# The clock pins stand over the gap between u_drift0 and u_drift1, which rows M1 and M2 share,
+# so that the clock multiplexers below them start every tree's trunk straight down that gap.
+set clock_ports {core_clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+set gap_low [expr {[lindex [macro_box u_drift0] 2] + 10.0}]
+set gap_high [expr {[lindex [macro_box u_drift1] 0] - 10.0}]
+set north_ports [lmap port [get_ports {core_rst_n reg_* scan_* test_mode}] {
+    expr {[get_full_name $port] in $clock_ports ? [continue] : $port}
+}]
+set_io_pin_constraint -pin_names [get_ports $clock_ports] -region top:$gap_low-$gap_high
+set_io_pin_constraint -pin_names $north_ports -region top:$north_low-$north_high
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
