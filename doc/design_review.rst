@@ -189,3 +189,215 @@ through the same kind of review, with the failing case worked in the model.
        model's curvature now differs from a floating-point fit of the same
        hits by 3.2e-6 1/cm rms with no visible bias.
      - ``workload`` against the model
+
+Review at RTL freeze
+--------------------
+
+The faults below were found in the clock plan and the floorplan once the first
+routed passes had been measured. Each is covered by a check or run named in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A clock gate whose registers lie on both sides of rows M1 and M2 reaches
+       them round through a gap. The candidate register's one gate fed an
+       axial half in the upper channel and a stereo half in the lower one,
+       about 1,820 um of net for 330 um of distance, some 0.26 ns of slew and
+       0.4 ns of delay at the slow corner on port registers.
+     - high
+     - The candidate register has one gate per half on the same enable. Every
+       tree is built by region under trunk buffers, and the clock stage stops
+       when a gate's registers lie in both channels or when any clock net but
+       a trunk joins the two sides of the rows.
+     - The clock stage's own stop, and the clock-tree check of
+       ``scripts/check_layout.tcl`` with routed parasitics (worst ratio of
+       routed length to bounding box on tree nets other than trunks)
+   * - F2
+     - The frozen outline leaves about 23,000 um2 (1.7 % of the cell area)
+       before the layout passes 53 %.
+     - medium
+     - The utilization of every pass is recorded, and ``FIT_WIDTH`` stays at
+       14. The synthesis that keeps the SRAM wrappers' pin registers and the
+       read-back rows add about 1.5 points before placement.
+     - The utilization check of ``scripts/check_layout.tcl`` (52 to 54 %) and
+       the die-area goal of sign-off
+   * - F3
+     - An asynchronous clear reaching a macro's address 0.5 ns after its clock
+       edge in a write cycle would write another entry.
+     - medium
+     - Both resets are synchronized on assertion and release and act
+       synchronously (second review, case 1). The read-back change keeps the
+       rule, and the register core says so where it adds its read register.
+     - ``core_reset``: table writes and the neighbour entries across core
+       resets
+   * - F4
+     - In shift and capture the register domain shares group 3's scan clock.
+       If its short tree stands 0.45 ns ahead at the fast corner, chain hops
+       and capture paths between them miss hold by about 0.4 ns.
+     - medium
+     - The register tree is padded to within 100 ps of group 3 in the clock
+       stage, and hold is repaired in the shift and capture constraints at
+       both corners before routing and again in the ECO.
+     - The clock-tree check (register mean against group 3, routed
+       parasitics) and sign-off hold in shift and capture
+
+Clock distribution by region
+----------------------------
+
+The change of commit eecc660, which builds every clock tree by region with a
+trunk through the gap of rows M1 and M2, was read against the requirements and
+the architecture notes (Revision at RTL freeze, clock distribution) before its
+first full pass. The failing cases were worked on the trial of the change on
+the fourth pass's placement in ``build/cts_test`` (the earlier netlist, with the
+gate-span stop and the crossing check turned into messages), read back with
+placement parasitics and with the parasitics of the trial's global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The lower trunks do not stay in the gap. In the trial's global route
+       ``clock_trunk_group1_lower`` has 4,838 um of route guides for a box of
+       997 um and runs round the east end of M1 and M2 (x about 2,400 um), and
+       so do the lower trunks of group 2 (4.5 times its box) and of the macro
+       branch (3.2 times). Group 3's is 2.3 times its box, and only group 0's
+       goes down the gap, whose vertical Metal4 the trunks share with signal
+       nets. With global-route parasitics the group means spread by 472 ps
+       (2.630 to 3.102 ns), against 84 ps with placement parasitics on the same
+       database, and the port register ``u_output.g_slot[0].residual_q[12]``
+       (on ``scan_out``) stands 0.563 ns from the ``core_clk`` mean. The
+       crossing check leaves every ``clock_trunk_*`` net out by name.
+     - high
+     - Route the trunk nets before the signal nets and keep them in the gap,
+       with Metal4 tracks reserved there for them or their vertical run on
+       TopMetal1. Hold every trunk net to about 1.2 times its two-point box
+       instead of leaving trunks out of the clock checks.
+     - clock-tree check of ``scripts/check_layout.tcl`` with routed parasitics
+       (group spread, trunk length); sign-off ``timing`` (port registers)
+   * - C2
+     - The gate outputs go to the tree builder as roots beside the tap nets.
+       The builder cloned the output register's gate
+       (``clone_1_u_output.u_output_gate.u_icg``) and left the clone's ``CLK``
+       unconnected, so 16 port registers (``u_output.trk_data[0]`` to
+       ``[15]``) have no clock in the trial's ``cts.odb`` and still none after
+       its global route. Their net had 16 loads, and their clock pins show
+       504 ps of slew at the typical corner. Both arrival procedures skip a pin
+       without an arrival, so neither stage noticed.
+     - high
+     - Give the builder the tap nets alone, which it follows through the clock
+       gates. Stop the clock stages on a clock gate with an unconnected input
+       and on a register or macro clock pin without a clock arrival.
+     - the stage's own stop; sign-off ``timing`` (constrained, clocks,
+       electrical)
+   * - C3
+     - Every balance (trunks, groups, register domain, macro branch) is made
+       once, with placement parasitics at the slow corner and mostly with delay
+       cells, and nothing measures it again before routing. With the trial's
+       global-route parasitics group 3 fell by 0.21 ns (2.840 to 2.630 ns) and
+       the register domain, two thirds of whose delay is in four delay cells,
+       by 0.09 ns, so it ends 0.146 ns behind group 3 against a limit of
+       0.1 ns. At the fast corner with placement parasitics it stood 0.10 ns
+       ahead of group 3 while it was 0.012 ns behind at the slow corner.
+     - medium
+     - Measure the trunk, group, register and macro balances again with
+       global-route parasitics, at both corners, and pad before detailed
+       routing. Pad the register domain with buffers, which scale like the
+       group trees, rather than with delay cells.
+     - clock-tree check with routed parasitics (register tree against group 3);
+       sign-off hold in ``shift`` and ``capture`` at both corners
+   * - C4
+     - Group padding aims at a target fixed before the first step, with a
+       tolerance of 80 ps, while a step of a buf_16 alone moved a group by
+       -0.020 to +0.158 ns in the trial. A group 81 ps short can end up to
+       80 ps past the target while one 79 ps short is left, about 160 ps apart,
+       and the stage stops. Padding one group also moved the others (group 0
+       from 2.875 to 2.903 ns while groups 1 to 3 were padded). The spread was
+       98 ps when it was checked, and the register padding after the check
+       moved group 2 by 47 ps with no second check. Group 3 stood 1.04 to
+       1.07 ns behind the macro branch, where the plan says at least 1.1 ns.
+     - medium
+     - Take the target from all four groups again in every round, end with a
+       step smaller than the tolerance (a buf_4 or a smaller driver), and check
+       the spread, the register offset and the macro window after the last
+       padding.
+     - the stage's own stop, after all padding; clock-tree check
+   * - C5
+     - Trunk balancing pads a region that trails by more than 50 ps, aims
+       30 ps short of the latest, and has a buf_4 as its smallest step, so
+       regions overtake one another. In the trial the upper trunks of groups
+       0, 1 and 2 took five or six cells each (31 in all), and after the sixth
+       round group 0's east region stood 65 ps ahead of its other two (2.643
+       against 2.708 ns). The procedure ends after six rounds without a check,
+       while the plan gives 50 ps.
+     - low
+     - Use steps smaller than the window for the last cells and stop with an
+       error when a tree's regions are still more than 50 ps apart.
+     - the stage's own stop
+   * - C6
+     - The gap is taken below the mean position of the clock multiplexers,
+       which the placement stage puts under the midpoint of the six clock pins,
+       and ``place_pins`` may put those pins anywhere from 854 to 1,861 um in
+       the north corridor. Rows M1 and M2 share gaps only at 834 to 894, 1,311
+       to 1,371 and 1,787 to 1,847 um. The trial's clock pins fell at 1,351 to
+       1,363 um, and a netlist that moves them about 17 um further east stops
+       the clock stage (no common gap), although the plan places the
+       multiplexers above the gap between ``u_drift0`` and ``u_drift1``.
+     - medium
+     - Constrain the six clock pins to the width of that gap, found from the
+       boxes of ``u_drift0`` and ``u_drift1``, and centre the multiplexer row
+       on it.
+     - floorplan check in CI (``scripts/check_floorplan.py``) holding the
+       clock pins over the gap; the stage's own stop
+   * - C7
+     - No clock stage measures clock-pin slew. In the trial, with placement
+       parasitics at the typical corner, ``u_geom1.wen_q`` sees 176 ps against
+       the limit of 150 ps, because it hangs on the branch net
+       ``clknet_4_11_0_clock_tap_group0_upper_regs`` 690 um from its driver.
+     - low
+     - After the fanout split, give any register on a branch net far from its
+       driver a leaf buffer, and stop on clock-pin slew over 150 ps read with
+       the typical views.
+     - sign-off ``timing`` (clocks, slew at typical)
+   * - C8
+     - The architecture notes have a clock gate drive sinks of one region only
+       and the clock stage stop when a gate's sinks span regions. The code and
+       the plan let a gate serve the east corridor together with one channel.
+       In the trial ``u_output.u_output_gate`` drives 68 registers in the lower
+       channel and 12 in the east corridor under the lower trunk.
+     - low
+     - State the east-corridor exception and its reason (the corridor opens
+       onto both channels without crossing a row) in the architecture's clock
+       distribution, or split such gates by region.
+     - the stage's own stop on a gate's regions
+
+Commit e479648 mended part of this before the fifth pass:
+
+* C1: each lower trunk passes a buffer at the top of the gap, so the crossing
+  is a two-point net of about 330 um. Whether the router keeps it in the gap is
+  read on the fifth pass.
+* C2: a clone that the tree builder leaves without a clock takes its
+  original's clock net and is split for fanout, and both clock stages stop on
+  a clock pin on no net. A pin with no arrival is not yet a stop.
+* C4: the group target is taken again in every round, and the spread, the
+  register domain and the macro window are checked after the last padding.
+* C6: the six clock pins are held over the gap between ``u_drift0`` and
+  ``u_drift1``. The new netlist had put them at x 1,248 um, and the clock
+  stage stopped on the missing gap as this row foresaw.
+* C8: the exception for the east corridor is stated in the plan (Clock
+  trees).
+
+C3, C5 and C7 are open.
