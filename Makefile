@@ -78,7 +78,7 @@ $(BUILD)/global_route.stamp: $(BUILD)/hold_capture.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/report.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/setup.tcl)
+	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
@@ -195,16 +195,54 @@ picture: $(BUILD)/final.odb
 	klayout -zz -r scripts/layout_png.py -rd def=$(BUILD)/final.def -rd png=doc/layout.png -rd lefs="$(KIT_LEFS)"
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty and SPEF at each corner, the netlist, the chain definitions and the SDC of
-# every mode, collected in views/ of the build folder.
+# Each view is written from the final database into views/ and read back once by the tool that
+# will use it. A view whose read-back fails is removed, so that the next run writes it again.
+VIEWS        := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-views: $(BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN_NAME)_$(corner).lib)
-	cp $(BUILD)/final.gds $(BUILD)/views/$(DESIGN_NAME).gds
-	cp $(BUILD)/scan_chains.json $(BUILD)/views/
-	cp constraints/*.sdc $(BUILD)/views/
+VIEW_MODES   := func mbist shift capture
+view_session  = VIEW=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$(2).log
 
-$(BUILD)/views/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb flow/views.tcl
-	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+views: $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_scan.stil \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/final.gds scripts/read_gds.py
+	@mkdir -p $(@D) $(BUILD)/logs
+	cp $< $@.part
+	klayout -b -r scripts/read_gds.py -rd gds=$@.part -rd top=$(DESIGN_NAME) -rd macros="$(SRAM_MACROS)" \
+	    2>&1 | tee $(BUILD)/logs/views_gds.log
+	mv $@.part $@
+
+$(VIEWS)/$(DESIGN_NAME).lef: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	$(call view_session,abstract,abstract) || { rm -f $@; exit 1; }
+	$(call view_session,read_abstract,read_abstract) || { rm -f $@; exit 1; }
+
+# The netlist is read once with the constraints of each mode.
+$(VIEWS)/$(DESIGN_NAME).v: $(BUILD)/final.odb $(VIEWS)/$(DESIGN_NAME).lef $(wildcard constraints/*.sdc) flow/views.tcl
+	@mkdir -p $(@D)/sdc
+	cp constraints/*.sdc $(@D)/sdc/
+	cp $(BUILD)/final.v $@
+	for mode in $(VIEW_MODES); do \
+	    MODE=$$mode $(call view_session,read_mode,read_$$mode) || { rm -f $@; exit 1; }; \
+	done
+
+$(VIEWS)/$(DESIGN_NAME)_scan.stil: $(BUILD)/final.odb scripts/scan_stil.py
+	@mkdir -p $(@D)
+	cp $(BUILD)/scan_chains.json $(@D)/
+	python3 scripts/scan_stil.py $(BUILD)/scan_chains.json $(BUILD)/final.v $@
+
+# write_timing_model counts an input's driving cell into every arc, the clock pins' too, so the
+# models are written from a copy of the constraints without set_driving_cell.
+$(BUILD)/views_sdc/func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	cp constraints/*.sdc $(@D)/
+	sed -i '/^\s*set_driving_cell/d' $(@D)/common.sdc
+	! grep -n set_driving_cell $(@D)/*.sdc || { rm -f $@; exit 1; }
+
+# Timing model and SPEF of one corner, in a session of its own.
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/views_sdc/func.sdc $(VIEWS)/$(DESIGN_NAME).lef flow/views.tcl flow/parasitics.tcl
+	CORNER=$* $(call view_session,model,model_$*) || { rm -f $@; exit 1; }
+	CORNER=$* $(call view_session,read_model,read_model_$*) || { rm -f $@; exit 1; }
 
 # OWN CHECKS
 # What signoff does not measure, on the final netlist and database: scan shift through every

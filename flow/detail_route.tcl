@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 read_db [file join $build global_route.odb]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -39,3 +41,17 @@ global_connect
 check_placement
 
 write_db $::env(OUTPUT)
+
+# TIMING AFTER ROUTING
+# Extraction rewrites the wires it reads, so it runs after the database is saved. The ECO starts
+# from these figures.
+source [file join $kit setRC.tcl]
+set ::clock_tree_built 1
+read_sdc [file join $root constraints func.sdc]
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+read_routed_parasitics [file join $build route_parasitics]
+puts "timing after detailed routing, extracted"
+report_stage_timing
+report_checks -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -format end \
+    > [file join $build detail_route_endpoints.rpt]
