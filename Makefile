@@ -81,7 +81,7 @@ $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/eco.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 # ECO=0 takes the routed database straight to the finish.
 ECO ?= 1
@@ -264,7 +264,7 @@ check-mbist: $(CHECK_DB)
 check-reset: $(CHECK_DB)
 	python3 scripts/gate_sim.py reset $(CHECK_NETLIST)
 
-check-utilization check-clocks check-hold: check-%: $(CHECK_DB)
+check-utilization check-clocks check-hold: check-%: $(CHECK_DB) scripts/check_layout.tcl flow/parasitics.tcl
 	CHECK=$* DATABASE=$(CHECK_DB) $(OPENROAD) scripts/check_layout.tcl
 
 check-scan: $(CHECK_DB)
@@ -272,7 +272,7 @@ check-scan: $(CHECK_DB)
 
 check-ir-shift: check-scan-shift
 check-ir-mbist: check-mbist
-check-ir-shift check-ir-mbist: check-ir-%: $(CHECK_DB)
+check-ir-shift check-ir-mbist: check-ir-%: $(CHECK_DB) scripts/ir_modes.tcl flow/parasitics.tcl
 	MODE=$* DATABASE=$(CHECK_DB) VCD=$(GATE_SIM)/$*.vcd $(OPENROAD) scripts/ir_modes.tcl
 
 # SIGN-OFF

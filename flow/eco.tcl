@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # The last setup and hold misses are mended on the routed database, with extracted parasitics.
 # Only the cells that repair adds or resizes move, and only their nets are routed again.
@@ -18,20 +19,22 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # EXTRACTION
-# extract_parasitics fills the database's own parasitics and leaves the timer without wire
-# loads: the first ECO of the fourth pass read setup -0.404 ns and no slew miss that way,
-# where sign-off read -12.529 ns and 1,008 slew misses. The extraction is written out and read
-# back for both corners.
-define_process_corner -ext_model_index 0 X
-proc extract_and_annotate {name} {
-    global kit build
-    extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
-    set spef [file join $build $name.spef]
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+# Extraction rewrites every wire of the database as connected paths, and the detailed router
+# misreads such paths: a run through two vias lands on the wrong layer, and a turn into the
+# extended end of a pin becomes a diagonal (DRT-1010, which stopped the fourth pass's ECO on 38
+# nets into macro pins). The parasitics before the ECO are therefore extracted in a session of
+# their own, and this one only reads their SPEF files.
+set parasitics [file join $build eco_before]
+exec openroad -no_init -no_splash -threads [thread_count] << "
+    source [file join $root flow setup.tcl]
+    source [file join $root flow parasitics.tcl]
+    read_db [file join $build detail_route.odb]
+    read_routed_parasitics $parasitics
+    exit
+" >@ stdout 2>@ stderr
+foreach corner [get_scenes] {
+    read_spef -corner $corner [file join $parasitics $corner.spef]
 }
-extract_and_annotate eco_before
 puts "before the ECO"
 report_stage_timing
 
@@ -109,8 +112,7 @@ foreach inst [$block getInsts] {
 }
 # A net that gained or lost pins without a new or moved cell on it, as when a rebuffer chain or
 # repair takes a buffer out and joins its two nets, would keep its old wires, so it is routed
-# again too. This did not cure DRT-1010 (a non-orthogonal wire): in the fourth pass the router
-# still met it on 38 nets into macro pins that the ECO had not touched, and the ECO was stopped.
+# again too.
 dict for {name pins} $pins_before {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![dict exists $touched $name] && [net_pins $net] ne $pins} {
@@ -134,10 +136,10 @@ repair_routed_antennas [file join $build eco_antenna.rpt] [file join $build eco_
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+write_db $::env(OUTPUT)
 
-extract_and_annotate eco_after
+# The database is written ahead of this extraction, which rewrites its wires.
+read_routed_parasitics [file join $build eco_after]
 puts "after the ECO"
 report_stage_timing
 puts "electrical misses after the ECO: [electrical_misses]"
-
-write_db $::env(OUTPUT)

@@ -1,4 +1,5 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root flow parasitics.tcl]
 set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "layout"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
 set reports [file join $root build checks]
@@ -91,6 +92,69 @@ proc multiplexer_of {iterm} {
         }
     }
     return ""
+}
+
+# The clock nets from a clock pin up to the output of its multiplexer.
+proc tree_nets {iterm} {
+    set nets {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        lassign [driver_of $net] kind driver
+        if {$kind ne "pin"} {
+            return $nets
+        }
+        lappend nets $net
+        set inst [$driver getInst]
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_slgcp_* { set iterm [$inst findITerm CLK] }
+            sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set iterm [$inst findITerm A] }
+            default { return $nets }
+        }
+    }
+    return $nets
+}
+
+# Length of a routed wire in database units, summed over its paths. A via keeps the path's
+# last point, and a junction starts at the point that follows it.
+proc wire_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {$last ne ""} {
+                lassign $last x0 y0
+                incr length [expr {abs($x - $x0) + abs($y - $y0)}]
+            }
+            set last [list $x $y]
+        } elseif {$op <= $odb::dbWireDecoder_VWIRE} {
+            set last {}
+        }
+    }
+    return $length
+}
+
+# Routed length, half-perimeter of the pins' box and load count of a net, in um.
+proc net_extent {net} {
+    set loads 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [wire_length $wire]}]
+    set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    list [expr {$length / $unit}] [expr {$box / $unit}] $loads
 }
 
 # A DEF is read over the kit views, for small cases that have no database.
@@ -186,11 +250,7 @@ proc check_clocks {} {
         read_spef $::env(SPEF)
         say "parasitics from $::env(SPEF)"
     } elseif {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [file join $kit IHP_rcx_patterns.rules]
-        set spef [file join $reports clocks.spef]
-        write_spef $spef
-        read_spef $spef
+        read_routed_parasitics [file join $reports clocks]
         say "parasitics extracted from the routed wires"
     } else {
         source [file join $kit setRC.tcl]
@@ -202,6 +262,7 @@ proc check_clocks {} {
     # SINKS
     set arrivals [dict create]
     set macro_multiplexers {}
+    set nets [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} {
@@ -229,6 +290,9 @@ proc check_clocks {} {
         }
         set pin [sta::find_pin [$iterm getName]]
         dict lappend arrivals $branch [expr {[get_property $pin arrival_max_rise] * 1.0}]
+        foreach net [tree_nets $iterm] {
+            dict set nets [$net getName] $net
+        }
     }
 
     set macro_multiplexers [lsort -unique $macro_multiplexers]
@@ -256,20 +320,73 @@ proc check_clocks {} {
         }
     }
 
+    # DETOURS
+    # A tree net that runs round a macro row is several times longer than its pins' box, and the
+    # tree builder never saw that delay. Trunk nets (clock_trunk_*) cross the rows on purpose and
+    # are left out, as are nets with one load or a box of zero. Without routed wires the item
+    # is not measured and the check fails.
+    set detours {}
+    set trunks 0
+    if {$routed} {
+        dict for {name net} $nets {
+            if {[string match clock_trunk_* $name]} {
+                incr trunks
+                continue
+            }
+            lassign [net_extent $net] length box loads
+            if {$loads < 2 || $box == 0.0} {
+                continue
+            }
+            if {$length == 0.0} {
+                error "clock net $name has no routed wire"
+            }
+            lappend detours [list [expr {$length / $box}] $name $length $box $loads]
+        }
+        if {[llength $detours] == 0} {
+            error "no clock tree net with two loads or more"
+        }
+        set detours [lsort -real -decreasing -index 0 $detours]
+        set over 0
+        foreach entry $detours {
+            if {[lindex $entry 0] > 2.0} {
+                incr over
+            }
+        }
+        say [format "tree nets %d measured, %d trunk nets left out, %d over twice their box" \
+            [llength $detours] $trunks $over]
+        say [format "%-40s %7s %10s %10s %6s" net ratio length_um box_um loads]
+        foreach entry [lrange $detours 0 4] {
+            lassign $entry ratio name length box loads
+            say [format "%-40s %7.2f %10.1f %10.1f %6d" $name $ratio $length $box $loads]
+        }
+        lassign [lindex $detours 0] worst_ratio worst_net
+        set detour [format "%.2f(%s)" $worst_ratio $worst_net]
+        say [format "worst detour %.2f times the box on %s (at most 2.0)" $worst_ratio $worst_net]
+    } else {
+        set worst_ratio Inf
+        set detour unmeasured
+        say "detours not measured: the clock nets have no routed wires"
+    }
+
     # TARGETS
-    # Group trees within 100 ps of each other in mean arrival, and the macro branch 1.0 to 1.2 ns
+    # Group trees within 100 ps of each other in mean arrival, the register tree within 100 ps of
+    # group 3, whose scan clock it shares in shift and capture, and the macro branch 1.0 to 1.2 ns
     # ahead of the mean arrival at the core_clk registers. The branch is judged by its mean. The
     # range of its pins is printed beside it, since each pin's hold and setup are sign-off's.
     set balance [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
     lassign [statistics $registers] count low register_mean high
     lassign [dict get $summary macros] macro_low macro_mean macro_high
     set offset [expr {$register_mean - $macro_mean}]
+    set register_offset [expr {[lindex [dict get $summary register] 1] - [lindex [dict get $summary group3] 1]}]
     say [format "group means spread %.3f ns (at most 0.100)" $balance]
+    say [format "register tree mean %+.3f ns from group 3 (within 0.100)" $register_offset]
     say [format "mean register arrival %.3f ns, macro branch %.3f ns ahead of it (1.0 to 1.2), its pins %.3f to %.3f" \
         $register_mean $offset [expr {$register_mean - $macro_high}] [expr {$register_mean - $macro_low}]]
-    set passed [expr {$balance <= 0.100 && $offset >= 1.0 && $offset <= 1.2}]
-    finish $passed [format "group_spread=%.3fns macro_offset=%.3fns (pins %.3f..%.3f) register_mean=%.3fns" \
-        $balance $offset [expr {$register_mean - $macro_high}] [expr {$register_mean - $macro_low}] $register_mean]
+    set passed [expr {$balance <= 0.100 && abs($register_offset) <= 0.100 && $offset >= 1.0 && $offset <= 1.2
+        && $worst_ratio <= 2.0}]
+    finish $passed [format "group_spread=%.3fns register_group3=%+.3fns macro_offset=%.3fns (pins %.3f..%.3f) register_mean=%.3fns detour=%s" \
+        $balance $register_offset $offset [expr {$register_mean - $macro_high}] [expr {$register_mean - $macro_low}] \
+        $register_mean $detour]
 }
 
 # HOLD BUFFERS

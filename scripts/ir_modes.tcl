@@ -1,4 +1,5 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root flow parasitics.tcl]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
 set reports [file join $root build checks]
@@ -90,9 +91,9 @@ proc run {} {
     }
 
     # DESIGN AT THE TYPICAL CORNER
-    define_corners typical
+    define_corners typ
     foreach lib $::env(TYP_LIB_FILES) {
-        read_liberty -corner typical $lib
+        read_liberty -corner typ $lib
     }
     if {![file readable $database]} {
         error "cannot read $database"
@@ -116,11 +117,7 @@ proc run {} {
         read_spef $::env(SPEF)
         say "parasitics from $::env(SPEF)"
     } elseif {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [file join $kit IHP_rcx_patterns.rules]
-        set spef [file join $reports ir_$mode.spef]
-        write_spef $spef
-        read_spef $spef
+        read_routed_parasitics [file join $reports ir_$mode]
         say "parasitics extracted from the routed wires"
     } else {
         set in [open [file join $kit setRC.tcl] r]
@@ -191,7 +188,7 @@ proc run {} {
         }
         set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
         utl::teeStringBegin
-        analyze_power_grid -net $net -corner typical -voltage_file [file join $reports ir_${mode}_$net.csv]
+        analyze_power_grid -net $net -corner typ -voltage_file [file join $reports ir_${mode}_$net.csv]
         set text [utl::teeStringEnd]
         set drop [grid_figure $text "Worstcase IR drop"]
         set seen [expr {[grid_figure $text "Total power"] * 1e3}]
