@@ -8,9 +8,10 @@ import odb
 ROOT = Path(__file__).resolve().parents[1]
 
 # TARGETS
-# The outline is sized for 53 % once the layout is finished. The clock trees, repair and hold
-# buffers add 8 to 12 % of cell area after placement, so the placed design stands at 47 to 50 %.
-UTILIZATION = (47.0, 50.0)
+# The outline is frozen, and the finished layout must stand at 52 to 54 %. The macros take
+# 20.3 % of the core, and the clock trees, repair and hold buffers add 8 to 12 % of cell area
+# after placement, so the placed design must stand at 48.5 to 51.5 %.
+UTILIZATION = (48.5, 51.5)
 ASPECT = (1.58, 1.62)
 KEEP_OUT = (9.6, 37.8)
 MIN_CORRIDOR = 60.0
@@ -89,7 +90,7 @@ def check_outline(block):
     area = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
                for inst in block.getInsts() if not inst.getMaster().isFiller())
     utilization = 100 * area / core_area
-    check(UTILIZATION[0] <= utilization <= UTILIZATION[1], f"utilization {utilization:.2f} % of the core at placement (47 to 50)")
+    check(UTILIZATION[0] <= utilization <= UTILIZATION[1], f"utilization {utilization:.2f} % of the core at placement (48.5 to 51.5)")
     return die, core
 
 
