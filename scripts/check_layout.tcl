@@ -1,5 +1,5 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-source [file join $root flow parasitics.tcl]
+source [file join $root scripts layout_parasitics.tcl]
 set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "layout"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
 set reports [file join $root build checks]
@@ -239,19 +239,10 @@ proc check_clocks {} {
 
     # PARASITICS
     set kit [file join $::env(FLOW_HOME) platforms $::env(PLATFORM)]
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-        read_spef $::env(SPEF)
-        say "parasitics from $::env(SPEF)"
-    } elseif {$routed} {
-        read_routed_parasitics [file join $reports clocks]
-        say "parasitics extracted from the routed wires"
+    set routed [has_routed_wires]
+    set found [read_layout_parasitics [file join $reports clocks]]
+    if {$found ne ""} {
+        say "parasitics $found"
     } else {
         source [file join $kit setRC.tcl]
         estimate_parasitics -placement

@@ -1,5 +1,5 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-source [file join $root flow parasitics.tcl]
+source [file join $root scripts layout_parasitics.tcl]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
 set reports [file join $root build checks]
@@ -106,19 +106,9 @@ proc run {} {
     # PARASITICS
     # Only the wire RC of the platform is set for the estimate, because set_layer_rc would also
     # replace the kit's sheet resistances in the grid analysis, which sign-off takes from the kit.
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-        read_spef $::env(SPEF)
-        say "parasitics from $::env(SPEF)"
-    } elseif {$routed} {
-        read_routed_parasitics [file join $reports ir_$mode]
-        say "parasitics extracted from the routed wires"
+    set found [read_layout_parasitics [file join $reports ir_$mode]]
+    if {$found ne ""} {
+        say "parasitics $found"
     } else {
         set in [open [file join $kit setRC.tcl] r]
         foreach line [split [read $in] \n] {
