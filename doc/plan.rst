@@ -750,14 +750,32 @@ Routing and ECO
 ~~~~~~~~~~~~~~~
 
 Global routing keeps Metal2 at 0.65 and Metal3 at 0.5 of their tracks, and the upper layers at
-0.85, because a crowded Metal2 slows the detailed router most. Every macro input, and every gate
-that a macro output drives, gets its own antenna diode first, because the macros' LEF views carry
-no antenna figures. Antenna repair runs after the global route. The global route stops after 30
-rounds and hands what overflow is left to the detailed router, which runs 30 rounds with the
-threads pinned. Filler cells without decap follow, because decap cells placed after routing can
-break Metal1 spacing to the wires.
+0.85, because a crowded Metal2 slows the detailed router most. Clock nets route on Metal4 and
+above. Every macro input, and every gate that a macro output drives, gets an antenna diode
+first (one per net and macro, none on a net already at the fanout limit), because the macros'
+LEF views carry no antenna figures.
 
-The ECO stage repairs the last setup and hold misses on the routed database with extracted
-parasitics. It takes chains of rebuffer cells out first, keeps every unchanged cell locked, and
-routes again only the nets of new, resized or moved cells. A database without a miss passes
-through unchanged, and ``make ECO=0`` skips the stage.
+Timing is read with the parasitics of the stage that made the wires. After the global route
+the flow estimates from the global routes, repairs design rules, setup and hold in an
+incremental route, and writes the worst 100 endpoints. In the fourth pass placement
+parasitics read -0.417 ns at this point and the routed extraction -10.65 ns on the same
+design, so no stage before the ECO had seen what routing did. Antenna repair follows, and the
+stage reports the overflow that its last incremental route left.
+
+The detailed router runs 30 rounds with the threads pinned, then antenna repair on the routed
+wires, then filler cells without decap, because decap cells placed after routing can break
+Metal1 spacing to the wires. The database is saved before the stage extracts its wires and
+reports timing on them, because extraction rewrites every wire as paths that the router
+misreads later (a run through two vias lands on the wrong layer, and a turn into a pin's
+extended end becomes a diagonal, DRT-1010).
+
+All extraction uses the flow's ``rcx_patterns.rules``, the file that sign-off uses for this
+kit. It has one model, so the SPEF files of every corner are the same. One procedure
+(``read_routed_parasitics``) extracts, writes one SPEF per loaded corner and reads each back,
+because the timer sees the extraction only through the SPEF.
+
+The ECO stage repairs the last setup, hold and electrical misses on the routed database. Its
+extraction runs in a session of its own, and the ECO session reads only the SPEF files. It
+takes chains of rebuffer cells out first, keeps every unchanged cell locked, and routes again
+the nets of new, resized or moved cells and every net whose pins changed. A database without
+a miss passes through unchanged, and ``make ECO=0`` skips the stage.
