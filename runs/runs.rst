@@ -108,3 +108,13 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; 0 antenna nets
      - 1,341,604
      - fourth-pass
+   * - fifth-pass
+     - 531b371
+     - detailed route (0 violations after 18 rounds, 0 antenna nets after three repair rounds) and GDS without the ECO, which stopped on GRT-0703
+     - -0.846 after repair; -2.488 at global route (its own parasitics); -2.426 routed (flow, extracted); -2.794 routed (signoff)
+     - -11.20 after repair; -30.50 at global route; -45.80 routed
+     - -0.155 routed (fast, flow); -0.135 (fast, signoff)
+     - 5 after 30 rounds, 4 after repair
+     - 0 router violations; 0 antenna nets
+     - 1,429,328
+     - fifth-pass
