@@ -101,10 +101,11 @@ proc sink_region {regions iterm} {
 
 # TRUNK
 # For each region the multiplexer drives a buf_16 beside it, and that drives the region's
-# trunk buffer over the net clock_trunk_TREE_REGION, two points that no Steiner tree can lead
-# round a row. The lower trunk buffer stands under the gap, just clear of the halo of row M2,
-# and the trunk passes a buffer at the top of the gap on its way down. The others stand at the centre of their sinks,
-# kept clear of the rows. Returns the region nets, clock_tap_TREE_REGION.
+# trunk buffer over the net clock_trunk_TREE_REGION_net, two points that no Steiner tree can
+# lead round a row. The lower trunk buffer stands under the gap, just clear of the halo of row
+# M2, and its trunk passes a buffer at the top of the gap on its way down. The others stand at
+# the centre of their sinks, kept clear of the rows. Returns the region nets,
+# clock_tap_TREE_REGION.
 proc build_trunk {regions mux tree} {
     set block [ord::get_db_block]
     set buffer [[ord::get_db] findMaster sg13g2_buf_16]
@@ -143,7 +144,7 @@ proc build_trunk {regions mux tree} {
         }
 
         set driver [odb::dbInst_create $block $buffer clock_trunk_driver_${tree}_$region]
-        set trunk [odb::dbNet_create $block clock_trunk_${tree}_$region]
+        set trunk [odb::dbNet_create $block clock_trunk_${tree}_${region}_net]
         $trunk setSigType CLOCK
         [$driver findITerm A] connect $root
         [$driver findITerm X] connect $trunk
