@@ -128,3 +128,65 @@ passed this point on a copy of the fourth pass (``build/h_para``). The pass was 
 finished without the ECO (``make final gds ECO=0``) in a copy of the build folder,
 ``build/run5n``, and signed off there.
 
+Sign-off
+--------
+
+The first ``signoff run --only`` on ``build/run5n`` (every check but drc, coverage and mutants,
+``-j 6``, 1,725 s) could not read the final netlist: 13 trunk nets had the names of their trunk
+buffers, so Yosys and Icarus stopped and sign-off found those nets without parasitics::
+
+    ERROR: Cannot add cell `\clock_trunk_group0_east' because a signal with the same name was already created
+    SIGNOFF FAIL aquifer_tf (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics; open: slack, clocks, electrical
+
+The finish stage now renames a net named like an instance (13 renamed), and the same routed
+database was finished and signed off again (``build/signoff/run5n_names``, ``-j 8``,
+1,842 s, ``--record``)::
+
+    SIGNOFF PARTIAL aquifer_tf (not signed off): 23 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record; not run: coverage, mutants, drc
+
+rtl now passes on the final netlist (6 of 6), with gatesim (20 of 20), equiv, structure,
+crossings, lvs (12 of 12), routing, antenna, ir (0.328 % on 80.9 mW), power, parasitics and
+the rest. The open items, each in ``signoff/pending``::
+
+    fail setup/func/slow_1p08V_125C: -2.7938 ns, u_line_fit.ss_ssz[1]$_DFFE_PP_/Q to u_line_fit.nb_raw[6]$_DFFE_PP_/D; 370 of 20042 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.12381 ns, scan_in[19] to u_line_fit.g_lane[3].u_lane_mult.carry[23]$_DFF_P_/SCD; 48 of 20032 endpoints miss
+    fail setup/shift/slow_1p08V_125C: -0.06605 ns, core_rst_n to u_arc.bist_en_q$_DFF_P_/D; 4 of 18069 endpoints miss
+    fail port_skew/func/slow_1p08V_125C/core_clk: 0.93896 ns (at most 0.5), u_output.trk_data[6]$_DFF_P_/CLK at 3.916, mean 2.977; 96 of 392 port registers over
+    fail slew/func/typ_1p20V_25C: 250.64 ps (at most 150), u_output.trk_data[4]$_DFF_P_/CLK; 8 of 9016 pins over
+    fail slew/func/slow_1p08V_125C: 970 pins over; worst _227050_/A 8.879 ns (at most 2.507)
+
+The worst 100 endpoints at global route (``global_route_endpoints.rpt``) and after routing
+(``detail_route_endpoints.rpt``, the flow's extraction) share only 4 endpoints; on those the
+routed slack is 0.16 ns better at the median. The worst slack agrees within 0.06 ns
+(-2.49 ns at global route, -2.43 ns extracted), and sign-off reads -2.79 ns on the same path;
+the flow's extraction still carried the 13 unannotated trunk nets.
+
+Own checks
+----------
+
+``make -k checks ECO=0 BUILD=build/run5n`` on the finished database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - pass: 32 chains of 279 to 284 flops
+   * - MBIST
+     - pass: 14 macros pass March C- and fail the inverted run
+   * - four-state reset
+     - pass: ``trk_valid``, ``reg_ack``, ``reg_err`` and ``reg_rdata`` known after reset
+   * - utilization
+     - fail: 54.55 % (52 to 54 %), 98,536 cells of 1,429,328 um2
+   * - clock trees
+     - fail: group means 0.469 ns apart, register tree 0.142 ns behind group 3; worst
+       tree net 1.96 times its box (0 of 1,894 over 2.0), macro branch 1.019 ns ahead
+   * - hold-buffer share
+     - pass: 1.28 % (1,126 cells)
+   * - scan targets
+     - pass: chains within 1.79 %, groups 24.8 / 25.1 / 25.2 / 24.9 %
+   * - IR, shift and MBIST loads
+     - pass: shift 0.188 % / 0.205 % (46.3 mW), MBIST 0.652 % / 0.680 % (149.4 mW)
+
+Not run on this pass: drc (2 h 15 min on the third pass), the views, and the ECO's route.

@@ -5,78 +5,87 @@ Aquifer-TF is the 2D and 3D track fitter of a Level-1 drift-chamber trigger: one
 circle through the beam line to the five axial superlayers and a line in (s, z) to the four stereo
 superlayers, and returns a 104-bit track word 54 cycles later.
 
-![fourth pass, routed](doc/layout.png)
+![fifth pass, routed](doc/layout.png)
 
-The picture is the routed fourth pass (`build/run4`, without ECO), drawn by `make picture`
+The picture is the routed fifth pass (`build/run5n`, without ECO), drawn by `make picture`
 (`scripts/layout_png.py`) from its DEF.
 
 ## Targets and results
 
-Nothing is signed off. One whole `signoff` run has been made, on the third pass (SIGNOFF FAIL,
-`runs/third-pass.rst`). The figures below are from the fourth pass unless a row says otherwise
-(run fourth-pass, build folder `build/run4`: RTL 32de1ea, flow of commit 4ab80c0, routed and
-streamed without the ECO, since the ECO stage of that commit read no wire parasitics), and
-from `signoff run --only` on it with every check but drc, coverage and mutants
-(`build/signoff/run4`, configuration of commit 4ab80c0). `runs/runs.rst` lists the runs.
+Nothing is signed off. The figures below are from the fifth pass unless a row says otherwise
+(run fifth-pass, `runs/fifth-pass.rst`: RTL 531b371, flow of commit e479648 to detailed
+routing, build folder `build/run5n`, routed and streamed without the ECO because the ECO
+stage stopped on GRT-0703), and from `signoff run --only` on it with every check but drc,
+coverage and mutants (`build/signoff/run5n_names`, configuration of commit 2f09752, finish
+stage of commit 22b5a2f), whose verdict is SIGNOFF PARTIAL: 23 passed; open: slack, clocks,
+electrical; not run: coverage, mutants, drc. Coverage and
+mutants come from the CI run of commit 15e28e2 on the same RTL. `runs/runs.rst` lists the runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns) at the slow corner | sign-off setup -12.529 ns at slow (959 of 17,729 endpoints); the flow read -0.375 ns after repair and -0.417 ns at global route (placement parasitics) | fourth-pass, `signoff --only` |
-| Hold | met at slow and fast in every mode | sign-off -1.053 ns at slow, -0.982 ns at fast (func); before routing 0.067 ns or better in every mode | fourth-pass |
-| Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload` on RTL 32de1ea |
-| Latency | constant, at most 56 cycles | 54 cycles for every track | testbench `workload` on RTL 32de1ea |
-| Cells | about 31,000 (FIT_WIDTH 14 to 18) | 71,428 without buffers at width 14 (81,360 at 16); 94,366 placed cells routed | synth-w14, synth-w16, fourth-pass |
-| Outline | 1.6:1, 53 % utilization | 2714.88 x 1693.44 um die (1.603), core 2616.00 x 1595.16 um; 52.45 % routed | fourth-pass, `scripts/check_layout.tcl` |
-| Scan | 32 chains within 5 %, groups of 8 chains, none over 30 % | 247 to 250 flops (1.21 %), 25.1 / 25.1 / 24.9 / 25.0 % | fourth-pass, `scripts/check_scan.py` |
-| Group trees | means within 100 ps at the slow corner | 25 ps before routing; 444 ps with routed parasitics (fails) | fourth-pass, `scripts/check_layout.tcl` |
-| Macro branch | 1.0 to 1.2 ns before the mean register arrival | 1.086 ns before routing; 0.908 ns routed (fails) | fourth-pass, `scripts/check_layout.tcl` |
-| Scan shift, MBIST, reset in simulation | pass on the final netlist | pass on `build/run4/final.v`: 32 chains of 247 to 250 shift, 14 macros pass March C- and fail with the invert bit, control outputs known after reset | fourth-pass, `scripts/gate_sim.py` |
-| Crossings, structure, equivalence | `signoff` crossings, structure, equiv | pass (10 of 10, 7 of 7, 6 of 6) | fourth-pass, `signoff --only` |
-| RTL against netlist | `signoff` rtl | fails: 1,260 RTL registers without a partner (merged by synthesis), 2 outputs, 805 registers, 1,546 macro inputs not shown equal | third-pass (whole run) and fourth-pass |
-| Hold buffers | under 10 % of cell area | 1.22 % (1,001 cells) | fourth-pass, `scripts/check_layout.tcl` |
-| Global route | no overflow | 21 overflows after 30 rounds, handed to the detailed router | fourth-pass |
-| Detailed route, antennas | no violation | 0 violations after 19 rounds; 36 antenna nets after routing, 0 after two repair rounds; `signoff` antenna and routing pass | fourth-pass |
-| GDS | streamed from the routed design | `build/run4/final.gds` (107 MB), without ECO | fourth-pass |
-| DRC, LVS | `signoff` drc and lvs | lvs pass (12 of 12) on the fourth pass; drc pass (3 of 3, SRAMs as black boxes, density not checked) on the third pass only | fourth-pass; third-pass (whole run) |
-| Testbench | all runs pass on RTL | 14 of 14 `signoff` bench items | fourth-pass, `signoff --only` |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 98.8 % branches | RTL 32de1ea, third-pass (whole run) |
-| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | RTL 32de1ea, third-pass (whole run) |
-| Static IR drop | 1.6 % at the load per rail | `signoff` ir pass (functional load); shift 0.347 % VDD / 0.204 % VSS (44.8 mW), MBIST 1.533 % VDD / 0.729 % VSS (144.9 mW) | fourth-pass, `scripts/ir_modes.tcl` |
-| Timing | `signoff` timing, every mode and corner | parasitics, corners, sdc and the rest pass; slack, electrical (1,008 slew and 229 capacitance pins at slow) and clocks open | fourth-pass, `signoff --only` |
+| Core clock | 137 MHz (7.30 ns) at the slow corner | sign-off setup -2.794 ns at slow (370 of 20,042 endpoints), on a chain of over 40 one-load rebuffer cells in the line fit that global-route repair strung; -2.426 ns in the flow's own extraction after routing; -0.846 ns after repair (placement parasitics), -2.488 ns at global route after repair (global-route parasitics) | fifth-pass, `signoff --only` (run5n_names) |
+| Hold | met at slow and fast in every mode | sign-off func -0.013 ns at slow and -0.124 ns at fast (48 endpoints, from `scan_in[19]`); shift and capture setup -0.066 ns at slow (`core_rst_n` to `u_arc.bist_en_q`), hold -0.102 ns at fast | fifth-pass, `signoff --only` (run5n_names) |
+| Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload` on RTL 531b371 |
+| Latency | constant, at most 56 cycles | 54 cycles for every track | testbench `workload` on RTL 531b371 |
+| Register access | the interface document's bound | at most eleven core cycles for a table access (seven without a wait), checked by the testbench's access-time monitor | testbench `regs` on RTL 531b371 |
+| Cells | about 31,000 (FIT_WIDTH 14 to 18); planned 72,000 since the trial synthesis | 72,037 (sign-off size, buffers and ties aside) | h_synth, `signoff --only size` |
+| Outline | 1.6:1, 53 % utilization; die area 4.50 to 4.60 mm2 | frozen: 2714.88 x 1693.44 um die (1.603, 4.598 mm2, goal passes), core 2616.00 x 1595.16 um; 49.33 % before placement, 51 % placed, 54.55 % routed (own check fails above 54 %) | fifth-pass, `scripts/check_layout.tcl` |
+| Scan | 32 chains within 5 %, groups of 8 chains, none over 30 % | chains within 1.79 %, groups 24.8 / 25.1 / 25.2 / 24.9 % | fifth-pass, `scripts/check_scan.py` |
+| Group trees | means within 100 ps at the slow corner | 56 ps with placement parasitics; 469 ps with routed parasitics (fails) | fifth-pass, `scripts/check_layout.tcl` |
+| Tree detours | no tree net but a trunk across rows M1 and M2 | none across (the clock stage stops otherwise); worst tree net 1.96 times its box routed (11.65 in the fourth pass) | fifth-pass, `scripts/check_layout.tcl` |
+| Macro branch | 1.0 to 1.2 ns before the mean register arrival | 1.134 ns before routing; 1.019 ns routed | fifth-pass, `scripts/check_layout.tcl` |
+| Port registers, clock slew | sign-off clocks | port skew 0.939 ns at slow (at most 0.5), clock-pin slew 251 ps at typical (at most 150), both on the output register's gated tree only | fifth-pass, `signoff --only` (run5n_names) |
+| RTL against netlist | `signoff` rtl | pass (6 of 6) on the final netlist; on the synthesized netlist 9,756 of 9,756 registers and 139 of 139 outputs proved | fifth-pass, `signoff --only` (run5n_names); h_synth |
+| Equivalence, structure, crossings, gate-level bench | `signoff` equiv, structure, crossings, gatesim | pass (6 of 6, 7 of 7, 10 of 10, 20 of 20) | fifth-pass, `signoff --only` (run5n_names) |
+| Scan shift, MBIST, reset in simulation | pass on the final netlist | pass on `build/run5n/final.v`: 32 chains of 279 to 284 shift, 14 macros pass March C- and fail with the invert bit, control outputs known after reset | fifth-pass, `scripts/gate_sim.py` |
+| Hold buffers | under 10 % of cell area | 1.28 % (1,126 cells) | fifth-pass, `scripts/check_layout.tcl` |
+| Global route | no overflow | 5 overflows after 30 rounds (21 in the fourth pass), 4 left after repair | fifth-pass |
+| Detailed route, antennas | no violation | 0 violations after 18 rounds; 47 antenna nets after routing, 0 after three repair rounds; `signoff` antenna and routing pass | fifth-pass, `signoff --only` (run5n_names) |
+| LVS | `signoff` lvs | pass (12 of 12) | fifth-pass, `signoff --only` (run5n_names) |
+| DRC | `signoff` drc | not run on the fifth pass; passed (3 of 3) on the third pass | third-pass (whole run) |
+| Testbench | all runs pass on RTL | 14 of 14 `signoff` bench items | fifth-pass, `signoff --only` (run5n_names) |
+| Coverage | 90 % of lines and branches | 99.71 % lines, 98.80 % branches | CI run of commit 15e28e2 |
+| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | CI run of commit 15e28e2 |
+| Static IR drop | 1.6 % at the load per rail | `signoff` ir pass, 0.328 % (3.94 mV) on the functional load of 80.9 mW; shift 0.188 % VDD / 0.205 % VSS (46.3 mW), MBIST 0.652 % VDD / 0.680 % VSS (149.4 mW) | fifth-pass, `scripts/ir_modes.tcl`, `signoff --only` (run5n_names) |
+| Electrical | `signoff` electrical | 970 pins over the slew limit and 81 over the capacitance limit at slow (worst 8.88 ns on `_227050_/A`), which the ECO was to mend | fifth-pass, `signoff --only` (run5n_names) |
 
 ## Status
 
-Closed: specification, interface, review table, reference model, full RTL at FIT_WIDTH 14 and its
-testbench, constraints for the four modes, scan groups balanced by pipeline stage, and the flow from
-synthesis through scan stitching, clock trees, repair in every mode, routing with antenna repair
-after detailed routing, ECO and GDS (`make gds`), with `make ci` running the function checks,
-coverage and mutants, and the flow to placement. RTL freeze is declared at commit 32de1ea
-(`doc/plan.rst`, RTL freeze).
+Closed: specification, interface with the complete table address map (checked against the RTL
+decode in CI), review tables, reference model, full RTL at FIT_WIDTH 14 and its testbench,
+constraints for the four modes, scan groups balanced by pipeline stage, and the flow from
+synthesis to GDS with hand-off views that are read back once each. RTL freeze is declared at
+commit 32de1ea, with three changes after it, each with its reason (`doc/plan.rst`, RTL freeze).
+The fifth pass is the first with the frozen outline, the synthesis that keeps the SRAM
+wrappers' pin registers, clock trees by region and repair at global route with global-route
+parasitics (`runs/fifth-pass.rst`).
 
 Open (each failing item stands in `signoff/pending`):
 
-* Timing after routing. The flow's stages after routing called `extract_parasitics` without
-  reading the extraction back, so the ECO saw no wire loads (setup -0.404 ns, no slew miss)
-  where sign-off sees -12.529 ns and 1,008 slew misses. Commit bcdd474 reads the SPEF back in
-  the ECO and in the views. Run so on a copy of the routed database, the ECO cleared the slew
-  and capacitance misses and left setup at -6.296 ns (the register port's read-back of the
-  tables, `u_reg_core.read_data`) and hold at -0.415 ns, but its detailed route met DRT-1010
-  (a non-orthogonal wire) on 38 untouched nets into macro pins and was stopped, so no ECO
-  database exists and sign-off has not judged one (`runs/fourth-pass.rst`).
-* Clock trees after routing. Tree nets that cross the two middle macro rows go round through
-  the 60 um gaps (up to 7 times their bounding box), since only TopMetal1 runs vertically over
-  the macros: group means 0.444 ns apart and up to 2.2 ns of skew inside a group. The tree
-  builder's `-obstruction_aware` option, or trees kept to each side of the macro rows, is the
-  next step.
-* `signoff` rtl fails because synthesis merges equal registers across the SRAM wrappers and
-  renames an unpacked register array; the fix is in synthesis and needs a new netlist.
-* The whole `signoff` run of the third pass failed rtl, clocks and record and left antenna,
-  slack and electrical open; on the fourth pass antenna passes. drc was not run on the fourth
-  pass's GDS (2 h 15 min on the third pass).
-* Global routing ends with 21 overflows over the middle macro rows, which the detailed router
+* Timing closure. The fifth pass was routed and signed off without the ECO: its ECO stage
+  stopped at the incremental global route on GRT-0703 (no segment connects to a pin position;
+  the message names no net), after removing 607 rebuffer-chain cells. The worst setup path
+  (-2.794 ns) runs through such a chain, strung by setup repair at global route, where the
+  flow does not yet take chains out, and the electrical misses (970 slew pins at slow) are
+  routed slews that only the ECO repairs. Next: take rebuffer chains out at global route too,
+  find the net behind GRT-0703, and run the ECO.
+* Clock trees after routing. The region trees removed the detours (worst tree net 1.96 times
+  its box, against 11.65), but the output register's gated tree is not balanced against the
+  free registers of its region (port skew 0.925 ns, clock-pin slew 251 ps on `u_output.trk_data`),
+  and the group balances are made once, with placement parasitics (review cases C3, C5, C7).
+* Trunk nets were named like their trunk buffers, which Verilog cannot tell apart: the first
+  sign-off of the fifth pass (`build/signoff/run5n`) failed gatesim, equiv, rtl, structure,
+  crossings, power, ir and parasitics on it. The finish stage now renames such nets, and the
+  pass finished again with it passes all of them (`build/signoff/run5n_names`). Commit 7cceb66
+  names the trunk nets apart in the clock stage, which no pass has run yet.
+* Utilization 54.55 % routed, over the own check's 54 %: the synthesis that keeps the SRAM
+  wrappers' pin registers and the read-back rows took 1.78 points (review case F2).
+* Global routing ends with 4 overflows (21 in the fourth pass), which the detailed router
   clears.
-* The cell count is more than twice the plan's estimate; the two solvers take most of it
-  (`runs/trial-synthesis.rst`).
+* drc was not run on the fifth pass's GDS (2 h 15 min on the third pass); the whole
+  `make signoff` run from a clean checkout has not been made.
+* The cell count is more than twice the requirements' estimate; the two solvers take most of
+  it (`runs/trial-synthesis.rst`).
 
 ## Repository
 
