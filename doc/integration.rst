@@ -8,7 +8,9 @@ Metal1 to TopMetal1 and takes its supply from the chip's TopMetal2 at ten taps o
 south edges.
 
 This release is not signed off. Every figure below is from the fourth full pass (build folder
-``build/run4``, routed without the ECO) unless it says otherwise. The open items are listed
+``build/run4``, routed without the ECO) unless it says otherwise. The pin table is from the
+fifth pass (``build/run5n``), whose clock pins stand over the gap between ``u_drift0`` and
+``u_drift1``. The open items are listed
 under Known limits.
 
 Hand-off views
@@ -100,7 +102,7 @@ Pins
 
 The tables are generated from the final DEF by ``scripts/pin_table.py``, with this command::
 
-    python3 scripts/pin_table.py build/run4/final.def -o doc/pins.rst
+    python3 scripts/pin_table.py build/run5n/final.def -o doc/pins.rst
 
 The pins are placed within their regions by the flow, so a new pass can move them, and the table
 is generated again from that pass's DEF.
