@@ -54,7 +54,7 @@ mutants come from the CI run of commit 15e28e2 on the same RTL. `runs/runs.rst` 
 Closed: specification, interface with the complete table address map (checked against the RTL
 decode in CI), review tables, reference model, full RTL at FIT_WIDTH 14 and its testbench,
 constraints for the four modes, scan groups balanced by pipeline stage, and the flow from
-synthesis to GDS with hand-off views that are read back once each. RTL freeze is declared at
+synthesis to GDS with hand-off views that are read back once each (built so far from the fourth pass only). RTL freeze is declared at
 commit 32de1ea, with three changes after it, each with its reason (`doc/plan.rst`, RTL freeze).
 The fifth pass is the first with the frozen outline, the synthesis that keeps the SRAM
 wrappers' pin registers, clock trees by region and repair at global route with global-route
