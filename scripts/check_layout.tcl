@@ -56,62 +56,46 @@ proc driver_of {net} {
     return {}
 }
 
-# The port behind a pin, through buffers, inverters and clock gates.
-proc port_behind {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        lassign [driver_of [$iterm getNet]] kind driver
-        if {$kind eq "port"} {
-            return $driver
-        }
-        if {$kind ne "pin"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        switch -glob [[$inst getMaster] getName] {
-            sg13g2_slgcp_* { set iterm [$inst findITerm CLK] }
-            sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set iterm [$inst findITerm A] }
-            default { return "" }
-        }
-    }
-    return ""
-}
-
-# The clock multiplexer that feeds a clock pin, or nothing.
-proc multiplexer_of {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        lassign [driver_of [$iterm getNet]] kind driver
-        if {$kind ne "pin"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        switch -glob [[$inst getMaster] getName] {
-            sg13g2_mux2_* { return $inst }
-            sg13g2_slgcp_* { set iterm [$inst findITerm CLK] }
-            sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set iterm [$inst findITerm A] }
-            default { return "" }
-        }
-    }
-    return ""
-}
-
-# The clock nets from a clock pin up to the output of its multiplexer.
-proc tree_nets {iterm} {
+# The walk from a clock pin back through buffers, inverters and clock gates: the nets it passes
+# and what stands at its end, a port name, a multiplexer instance or nothing.
+proc trace_clock {iterm} {
     set nets {}
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         lassign [driver_of $net] kind driver
+        if {$kind eq "port"} {
+            return [list $nets port $driver]
+        }
         if {$kind ne "pin"} {
-            return $nets
+            break
         }
         lappend nets $net
         set inst [$driver getInst]
         switch -glob [[$inst getMaster] getName] {
+            sg13g2_mux2_* { return [list $nets mux $inst] }
             sg13g2_slgcp_* { set iterm [$inst findITerm CLK] }
             sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set iterm [$inst findITerm A] }
-            default { return $nets }
+            default { break }
         }
     }
-    return $nets
+    return [list $nets none {}]
+}
+
+# The port behind a pin, or nothing.
+proc port_behind {iterm} {
+    lassign [trace_clock $iterm] nets kind end
+    return [expr {$kind eq "port" ? $end : ""}]
+}
+
+# The clock multiplexer that feeds a clock pin, or nothing.
+proc multiplexer_of {iterm} {
+    lassign [trace_clock $iterm] nets kind end
+    return [expr {$kind eq "mux" ? $end : ""}]
+}
+
+# The clock nets from a clock pin up to the output of its multiplexer.
+proc tree_nets {iterm} {
+    return [lindex [trace_clock $iterm] 0]
 }
 
 # Length of a routed wire in database units, summed over its paths. A via keeps the path's
