@@ -90,19 +90,7 @@ foreach inst [$block getInsts] {
 # halving their bounding box along its longer side until no part has more than 8, and each
 # part gets a buffer of the driver's kind at its centre. In the third pass every such net was
 # a tree's root or one of a level of equal siblings, so each tree got one level throughout.
-proc split_loads {points limit} {
-    if {[llength $points] <= $limit} {
-        return [list $points]
-    }
-    set xs [lmap p $points {lindex $p 1}]
-    set ys [lmap p $points {lindex $p 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $points]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_loads [lrange $sorted $half end] $limit]]
-}
+# split_loads is in netlist.tcl.
 set split_nets 0
 set split_buffers 0
 foreach net [$block getNets] {

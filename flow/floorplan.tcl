@@ -29,7 +29,7 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 }
 
 # AREA
-# Placement will give every flop its scan twin and every load of a tie net its own tie cell.
+# Placement will give every flop its scan twin and every 8 loads of a tie net a tie cell.
 set macro_area 0.0
 set cell_area 0.0
 set scan_growth 0.0
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-                set tie_growth [expr {$tie_growth + ($loads - 1) * $area}]
+                set tie_growth [expr {$tie_growth + (($loads + 7) / 8 - 1) * $area}]
             }
         }
     }

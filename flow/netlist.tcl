@@ -67,3 +67,25 @@ proc remove_rebuffer_chains {} {
         remove_buffers {*}$names
     }
 }
+
+# SPLITTING BY PLACE
+# Points {object x y} are split along the longer side of their bounding box until no part has
+# more than the limit. The cut falls at the middle, or with full set, at the multiple of the
+# limit nearest the middle, so that the parts come out full. Clock nets over the fanout limit
+# take balanced halves; the shared tie cells take full parts.
+proc split_loads {points limit {full 0}} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set cut [expr {[llength $sorted] / 2}]
+    if {$full} {
+        set cut [expr {max($limit, (($cut + $limit / 2) / $limit) * $limit)}]
+    }
+    return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit $full] \
+                   [split_loads [lrange $sorted $cut end] $limit $full]]
+}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
 
 read_db [file join $build pdn.odb]
 read_sdc [file join $root constraints func.sdc]
@@ -55,6 +56,61 @@ foreach mux $clock_muxes {
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 global_placement -density $density -timing_driven -routability_driven
+
+# SHARED TIE CELLS
+# Every register has a reset pin, so each one without a reset holds it with a tiehi: 9,604 tie
+# cells of 7.3 um2 in the fifth pass, 4.9 % of the cell area, which took the routed layout to
+# 54.55 % against 52 to 54. Once placed, the tie cells of each kind are grouped by place in
+# parts of at most 8, the kit's fanout limit, and one cell of each part drives the part's
+# loads.
+proc share_ties {master} {
+    set block [ord::get_db_block]
+    set points {}
+    foreach inst [$block getInsts] {
+        # A tie that holds a port, as the scan outputs are until stitching, stays alone.
+        set ports 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                incr ports [llength [[$iterm getNet] getBTerms]]
+            }
+        }
+        if {[[$inst getMaster] getName] eq $master && !$ports} {
+            lassign [$inst getLocation] x y
+            lappend points [list $inst $x $y]
+        }
+    }
+    set before [llength $points]
+    set after 0
+    if {!$before} {
+        puts "$master: no tie cells to share"
+        return
+    }
+    foreach part [split_loads $points 8 1] {
+        set keeper [lindex $part 0 0]
+        set net [[lindex [lmap iterm [$keeper getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+        foreach point [lrange $part 1 end] {
+            set inst [lindex $point 0]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set old [$iterm getNet]
+                    foreach load [$old getITerms] {
+                        if {[$load isInputSignal]} {
+                            $load disconnect
+                            $load connect $net
+                        }
+                    }
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $old
+                    break
+                }
+            }
+        }
+        incr after
+    }
+    puts "$master: $before tie cells shared as $after"
+}
+share_ties sg13g2_tiehi
+share_ties sg13g2_tielo
 
 # PORT BUFFERS
 # buffer_ports leaves out the clock ports. Those that feed more than one clock multiplexer get
