@@ -63,7 +63,7 @@ $(BUILD)/cts.stamp: $(BUILD)/stitch.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/clock_regions.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/macro_clock.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< flow/macro_clock.tcl flow/clock_regions.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/macro_clock.tcl flow/clock_balance.tcl flow/clock_regions.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/repair.stamp: $(BUILD)/macro_clock.odb FORCE
 	$(call stamp,$< flow/repair.tcl flow/report.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)

@@ -276,21 +276,12 @@ proc trunk_arrivals {} {
     return $means
 }
 
-# Within a tree, a region that leads the latest by more than 50 ps gets delay cells in front
-# of its trunk buffer, chosen to come 30 ps short of the latest rather than pass it. At the
-# slow corner dlygate4sd3 adds about 0.7 ns, dlygate4sd1 0.33 ns and buf_4 0.12 ns.
+# Within a tree, a region that leads the latest by more than 50 ps gets padding in front of its
+# trunk buffer, chosen to come 30 ps short of the latest rather than pass it. The padding is a
+# chain of buf_4, about 0.12 ns each at the slow corner: buffers like the tree's scale like it
+# between corners, where the delay cells of the fifth pass did not (see clock_balance.tcl).
 proc delay_cells {need} {
-    set cells {}
-    foreach {cell delay} {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_4 0.12} {
-        while {$need >= $delay} {
-            lappend cells $cell
-            set need [expr {$need - $delay}]
-        }
-    }
-    if {![llength $cells]} {
-        lappend cells sg13g2_buf_4
-    }
-    return $cells
+    return [lrepeat [expr {max(1, int(round($need / 0.12)))}] sg13g2_buf_4]
 }
 
 proc balance_trunks {trees} {
