@@ -75,7 +75,7 @@ $(BUILD)/hold_capture.stamp: $(BUILD)/hold_shift.odb FORCE
 	$(call stamp,$< flow/hold_mode.tcl flow/setup.tcl constraints/capture.sdc constraints/scan.sdc constraints/common.sdc)
 
 $(BUILD)/global_route.stamp: $(BUILD)/hold_capture.odb FORCE
-	$(call stamp,$< flow/global_route.tcl flow/report.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/global_route.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/report.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)

@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
+source [file join [file dirname [info script]] tree_arrivals.tcl]
 
 read_db [file join $build hold_capture.odb]
 set block [ord::get_db_block]
@@ -89,15 +91,36 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $build congestion.rpt] -verbose
 
+# CLOCK TREES WITH GLOBAL-ROUTE PARASITICS
+# The clock stage balanced the trees with placement parasitics: group means within 56 ps and the
+# register tree 85 ps behind group 3 in the fifth pass, which stood 0.469 and 0.142 ns apart
+# once routed. The gates, groups, register domain and macro branch are balanced again here on
+# the routed estimate, before timing repair sees the clocks.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set ::clock_parasitics global_routing
+source [file join [file dirname [info script]] clock_balance.tcl]
+puts "tree arrivals, slow corner, at global route"
+set arrivals [tree_arrivals]
+balance_gates grt_
+set arrivals [tree_arrivals]
+lassign [balance_clock_trees grt_] spread register_lag offset
+if {$spread > 0.1 || abs($register_lag) > 0.1 || $offset < 1.0 || $offset > 1.2} {
+    puts "clock trees outside their bars at global route"
+}
+
 # REPAIR WITH GLOBAL-ROUTE PARASITICS
 # Placement parasitics read -0.417 ns here in the fourth pass, and its routed extraction -10.65 ns
 # with 920 slew misses on the same design, so repair runs again on the routed estimate.
-estimate_parasitics -global_routing
 puts "timing at global route, before repair"
 report_stage_timing
-global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+# Setup repair here strung 50 one-load rebuffer cells on one path of the fifth pass (about
+# 7 ns, u_line_fit.ss_ssz[1] to u_line_fit.nb_raw[6]). Taking chains out inside the incremental
+# route joins the routes of each removed buffer's nets, and the ECO of that pass stopped there
+# (GRT-0703). Repair here therefore sizes, swaps and clones, and buffers no path: the ECO, which
+# takes chains out before its incremental route opens, buffers what is left.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build congestion.rpt]
