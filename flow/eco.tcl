@@ -71,15 +71,24 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
-global_route -start_incremental
-
 # REBUFFER CHAINS
-# The nets around removed chains change pins, so the rule below routes them again.
+# They come out before the incremental route opens. Inside it, each removal joins the routes of
+# the buffer's two nets, and the router's routes rebuilt from detailed wires need not end at the
+# buffer's pins: the fifth pass's ECO stopped there with GRT-0703 after 607 removals. The nets
+# around removed chains change pins, so the rule below routes them again.
 remove_rebuffer_chains
+global_route -start_incremental
 
 # Slew and capacitance first: in the third pass 1,362 pins broke the slew limit once the
 # nets were routed, on drivers that had been sized against placement estimates.
+# test_mode reaches every clock gate's test enable and the scan muxes straight from its port,
+# and global route's antenna repair put 727 diodes on it: 9.1 ns of slew at the slow corner in
+# the fifth pass, with setup misses behind it. repair_design passes a net under case analysis
+# by, so the port's value is freed for it alone: so freed, it took the routed fifth pass from
+# 925 to 20 slew misses (239 buffers). Timing repair sees the functional value again.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
@@ -119,10 +128,17 @@ dict for {name pins} $pins_before {
         dict set touched $name $net
     }
 }
+# Reconnecting one pin marks the net for the incremental route, which a net changed before it
+# opened, as around a removed chain, would otherwise miss, keeping guides that miss its new pins.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
     }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
