@@ -81,14 +81,8 @@ global_route -start_incremental
 
 # Slew and capacitance first: in the third pass 1,362 pins broke the slew limit once the
 # nets were routed, on drivers that had been sized against placement estimates.
-# test_mode reaches every clock gate's test enable and the scan muxes straight from its port,
-# and global route's antenna repair put 727 diodes on it: 9.1 ns of slew at the slow corner in
-# the fifth pass, with setup misses behind it. repair_design passes a net under case analysis
-# by, so the port's value is freed for it alone: so freed, it took the routed fifth pass from
-# 925 to 20 slew misses (239 buffers). Timing repair sees the functional value again.
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
+# test_mode's net is buffered too (netlist.tcl).
+repair_design_all
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 

@@ -80,7 +80,7 @@ global_connect
 # 139 drivers over it in the third pass were within it without their diodes. Nets still over
 # it are buffered again before routing.
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 check_placement
 
@@ -114,7 +114,7 @@ if {$spread > 0.1 || abs($register_lag) > 0.1 || $offset < 1.0 || $offset > 1.2}
 # with 920 slew misses on the same design, so repair runs again on the routed estimate.
 puts "timing at global route, before repair"
 report_stage_timing
-repair_design
+repair_design_all
 # Setup repair here strung 50 one-load rebuffer cells on one path of the fifth pass (about
 # 7 ns, u_line_fit.ss_ssz[1] to u_line_fit.nb_raw[6]). Taking chains out inside the incremental
 # route joins the routes of each removed buffer's nets, and the ECO of that pass stopped there
