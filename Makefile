@@ -75,13 +75,13 @@ $(BUILD)/hold_capture.stamp: $(BUILD)/hold_shift.odb FORCE
 	$(call stamp,$< flow/hold_mode.tcl flow/setup.tcl constraints/capture.sdc constraints/scan.sdc constraints/common.sdc)
 
 $(BUILD)/global_route.stamp: $(BUILD)/hold_capture.odb FORCE
-	$(call stamp,$< flow/global_route.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/report.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/global_route.tcl flow/electrical.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/report.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/eco.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 # ECO=0 takes the routed database straight to the finish.
 ECO ?= 1

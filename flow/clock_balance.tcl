@@ -9,7 +9,9 @@ if {![info exists ::clock_parasitics]} {
 proc refresh_clock_parasitics {} {
     detailed_placement
     if {$::clock_parasitics eq "global_routing"} {
-        global_route -end_incremental
+        # Global route hands its last overflow to the detailed router, so the incremental
+        # route may end with congestion (GRT-0116 otherwise, as in the sixth pass's first try).
+        global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
         global_route -start_incremental
     } else {

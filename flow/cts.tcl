@@ -10,7 +10,7 @@ set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1]
 
 # CHAIN WIRES
 estimate_parasitics -placement
-repair_design_all
+repair_design
 
 # MACRO CLOCK PINS
 # The macro branch is built apart from the group trees, so that it is not balanced with them

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
@@ -81,7 +82,7 @@ global_route -start_incremental
 
 # Slew and capacitance first: in the third pass 1,362 pins broke the slew limit once the
 # nets were routed, on drivers that had been sized against placement estimates.
-# test_mode's net is buffered too (netlist.tcl).
+# test_mode's net is buffered too (electrical.tcl).
 repair_design_all
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
@@ -136,7 +137,7 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # ROUTE AND FILL
 detailed_route \

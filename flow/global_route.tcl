@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 source [file join [file dirname [info script]] tree_arrivals.tcl]
 
 read_db [file join $build hold_capture.odb]
@@ -123,7 +124,7 @@ repair_design_all
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build congestion.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $build congestion.rpt]
 check_placement
 
 # TIMING AT GLOBAL ROUTE

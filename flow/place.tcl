@@ -124,7 +124,7 @@ foreach port {core_clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
 
 # REPAIR
 estimate_parasitics -placement
-repair_design_all
+repair_design
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 # REPAIR
 # Buffer removal is left out of setup repair. Its slew estimate held the first pass on one
 # endpoint for over 20 minutes on this netlist.
-repair_design_all
+repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 
 # Chains of rebuffer cells come out, and the paths they sat on are mended by sizing alone.
