@@ -1,20 +1,18 @@
 # CLOCK BALANCE
 # Padding of the tree roots and of late clock gates, shared by the clock stage (placement
 # parasitics) and global route (global-route parasitics). The caller sets ::clock_parasitics to
-# placement or global_routing; at global route the caller has opened an incremental route, and
-# each refresh closes it, reads the routed estimate and opens it again.
+# placement or global_routing. At global route the caller has opened an incremental route and
+# keeps it open: the resizer's insert_buffer keeps the routed estimate, and the padding's own
+# nets, short ones beside the multiplexers, are routed when the route closes. Closing and
+# opening the route to read the estimate again stopped the sixth pass twice (GRT-0116 on the
+# congestion that global route hands on, then EST-0104 after gates were rewired in the
+# database directly), so only root padding runs there.
 if {![info exists ::clock_parasitics]} {
     set ::clock_parasitics placement
 }
 proc refresh_clock_parasitics {} {
     detailed_placement
-    if {$::clock_parasitics eq "global_routing"} {
-        # Global route hands its last overflow to the detailed router, so the incremental
-        # route may end with congestion (GRT-0116 otherwise, as in the sixth pass's first try).
-        global_route -end_incremental -allow_congestion
-        estimate_parasitics -global_routing
-        global_route -start_incremental
-    } else {
+    if {$::clock_parasitics eq "placement"} {
         estimate_parasitics -placement
     }
 }

@@ -95,15 +95,14 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # CLOCK TREES WITH GLOBAL-ROUTE PARASITICS
 # The clock stage balanced the trees with placement parasitics: group means within 56 ps and the
 # register tree 85 ps behind group 3 in the fifth pass, which stood 0.469 and 0.142 ns apart
-# once routed. The gates, groups, register domain and macro branch are balanced again here on
-# the routed estimate, before timing repair sees the clocks.
+# once routed. The groups, register domain and macro branch are balanced again here on the
+# routed estimate, before timing repair sees the clocks; the clock gates are balanced in the
+# clock stage only (see clock_balance.tcl).
 estimate_parasitics -global_routing
 global_route -start_incremental
 set ::clock_parasitics global_routing
 source [file join [file dirname [info script]] clock_balance.tcl]
 puts "tree arrivals, slow corner, at global route"
-set arrivals [tree_arrivals]
-balance_gates grt_
 set arrivals [tree_arrivals]
 lassign [balance_clock_trees grt_] spread register_lag offset
 if {$spread > 0.1 || abs($register_lag) > 0.1 || $offset < 1.0 || $offset > 1.2} {
