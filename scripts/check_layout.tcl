@@ -297,15 +297,25 @@ proc check_clocks {} {
 
     # DETOURS
     # A tree net that runs round a macro row is several times longer than its pins' box, and the
-    # tree builder never saw that delay. Trunk nets (clock_trunk_*) cross the rows on purpose and
-    # are left out, as are nets with one load or a box of zero. Without routed wires the item
-    # is not measured and the check fails.
+    # tree builder never saw that delay. Trunk nets (clock_trunk_*) cross the rows on purpose, on
+    # two-point nets down the gap, and are held to 1.5 times their box when it spans 100 um or
+    # more (review case C1); the short ones between padding cells are left out, as are other
+    # nets with one load or a box of zero. Without routed wires the item is not measured and
+    # the check fails.
     set detours {}
+    set trunk_detours {}
     set trunks 0
     if {$routed} {
         dict for {name net} $nets {
             if {[string match clock_trunk_* $name]} {
                 incr trunks
+                lassign [net_extent $net] length box loads
+                if {$box >= 100.0} {
+                    if {$length == 0.0} {
+                        error "trunk net $name has no routed wire"
+                    }
+                    lappend trunk_detours [list [expr {$length / $box}] $name $length $box $loads]
+                }
                 continue
             }
             lassign [net_extent $net] length box loads
@@ -337,9 +347,23 @@ proc check_clocks {} {
         lassign [lindex $detours 0] worst_ratio worst_net
         set detour [format "%.2f(%s)" $worst_ratio $worst_net]
         say [format "worst detour %.2f times the box on %s (at most 2.0)" $worst_ratio $worst_net]
+        if {[llength $trunk_detours] == 0} {
+            error "no trunk net spans 100 um or more"
+        }
+        set trunk_detours [lsort -real -decreasing -index 0 $trunk_detours]
+        foreach entry [lrange $trunk_detours 0 5] {
+            lassign $entry ratio name length box loads
+            say [format "%-40s %7.2f %10.1f %10.1f %6d" $name $ratio $length $box $loads]
+        }
+        lassign [lindex $trunk_detours 0] worst_trunk_ratio worst_trunk
+        set trunk_detour [format "%.2f(%s)" $worst_trunk_ratio $worst_trunk]
+        say [format "worst trunk %.2f times its box on %s (at most 1.5), %d trunk nets of 100 um or more" \
+            $worst_trunk_ratio $worst_trunk [llength $trunk_detours]]
     } else {
         set worst_ratio Inf
+        set worst_trunk_ratio Inf
         set detour unmeasured
+        set trunk_detour unmeasured
         say "detours not measured: the clock nets have no routed wires"
     }
 
@@ -358,10 +382,10 @@ proc check_clocks {} {
     say [format "mean register arrival %.3f ns, macro branch %.3f ns ahead of it (1.0 to 1.2), its pins %.3f to %.3f" \
         $register_mean $offset [expr {$register_mean - $macro_high}] [expr {$register_mean - $macro_low}]]
     set passed [expr {$balance <= 0.100 && abs($register_offset) <= 0.100 && $offset >= 1.0 && $offset <= 1.2
-        && $worst_ratio <= 2.0}]
-    finish $passed [format "group_spread=%.3fns register_group3=%+.3fns macro_offset=%.3fns (pins %.3f..%.3f) register_mean=%.3fns detour=%s" \
+        && $worst_ratio <= 2.0 && $worst_trunk_ratio <= 1.5}]
+    finish $passed [format "group_spread=%.3fns register_group3=%+.3fns macro_offset=%.3fns (pins %.3f..%.3f) register_mean=%.3fns detour=%s trunk=%s" \
         $balance $register_offset $offset [expr {$register_mean - $macro_high}] [expr {$register_mean - $macro_low}] \
-        $register_mean $detour]
+        $register_mean $detour $trunk_detour]
 }
 
 # HOLD BUFFERS
