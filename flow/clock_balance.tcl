@@ -212,8 +212,9 @@ proc driver_arrival {net} {
     return [expr {[slow_arrival $driver] * 1e9}]
 }
 
-# The gates of a region hang on trunk buffers of their own, clock_trunk_TREE_REGION_gatesN,
-# beside the region's trunk buffer clock_trunk_TREE_REGION; both stand for the region.
+# A trunk buffer named clock_trunk_TREE_REGION_gatesN, beside the region's trunk buffer
+# clock_trunk_TREE_REGION, stands for the region too. The clock stage builds none yet; such gate
+# trunks were tried on the fifth pass's placement (runs/sixth-pass.rst, Clock trees).
 proc region_trunk {name} {
     regsub {_gates[0-9]+$} $name {} name
     return $name
