@@ -401,3 +401,26 @@ Commit e479648 mended part of this before the fifth pass:
   trees).
 
 C3, C5 and C7 are open.
+
+In the sixth pass (``runs/sixth-pass.rst``):
+
+* C1 (still open): routed, the lower gap crossings of groups 1, 2 and 3 and of the macro
+  branch, two-point nets below the gap entry buffers, run 1,934 to 2,190 um for boxes of 310
+  to 361 um (5.4 to 7.1 times); only group 0's stays in the gap (1.03). The entry buffer keeps
+  the net short but does not keep the router in the gap. The clock-tree check now holds trunk
+  nets of 100 um or more to 1.5 times their box (commit 6dec07c) and fails on this pass.
+* C3: global route measures the groups, the register domain and the macro branch again with
+  its own parasitics and pads the tree roots before its timing repair (commits 96e2b1b and
+  5fb96ea). With global-route parasitics the group means stood 246 ps apart where the clock
+  stage had left 56 ps; the rebalance brought them within 59 ps, the register domain
+  0.011 ns from group 3 and the macro branch 1.128 ns early. Padding is now made of buf_4
+  chains rather than delay cells, at the trunks, the roots and the clock gates (commit
+  12f42f8). The clock gates are balanced in the clock stage only. Whether the routed trees
+  keep the rebalance is read on the routed sixth pass.
+* The gated branches, which C2 left to the tree builder, lag their region's free registers:
+  the output register's gate puts ``u_output.trk_data`` 1.09 ns behind its group's mean in the
+  clock stage, and feeding the gate from an earlier net of its subtree gained too little. Four
+  other arrangements, tried on the fifth pass's placement, are in the run record; the best left
+  0.64 ns. This stays open, with sign-off's port skew.
+
+C5 and C7 are still open.

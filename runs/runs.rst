@@ -118,3 +118,23 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; 0 antenna nets
      - 1,429,328
      - fifth-pass
+   * - fifth-pass-eco
+     - 531b371
+     - ECO on the fifth pass's routed database, two runs (chains out before the incremental route; then test_mode buffered), GDS
+     - -1.601 (first) and -1.187 (second) routed (flow, extracted); -2.349 and -1.889 routed (signoff)
+     - -57.07 and -42.99 routed
+     - +0.008 and +0.027 routed (fast, flow); -0.126 and -0.106 (fast, signoff)
+     - 
+     - 0 antenna nets after three repair rounds each
+     - 
+     - fifth-pass-eco
+   * - sixth-pass
+     - 531b371
+     - detailed route (0 violations after 21 rounds, 0 antenna nets after three repair rounds) and GDS without the ECO
+     - -0.788 after repair; -0.939 at global route (its own parasitics); -1.120 routed (flow, extracted); -1.838 routed (signoff)
+     - -4.89 after repair; -52.68 at global route; -15.70 routed
+     - -0.210 routed (fast, flow); -0.161; -0.215 at slow (fast, signoff)
+     - 3 at the end
+     - 0 router violations; 0 antenna nets
+     - 1,351,683
+     - sixth-pass
