@@ -152,8 +152,15 @@ $(BUILD)/detail_route.odb: private NUM_CORES = 14
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(call run_stage,detail_route,detail_route)
 
+# The ECO repairs against sign-off's own extraction of the routed database (flow/eco.tcl), which
+# its parasitics check writes; the check must pass and leave a SPEF for each corner.
+ECO_PARASITICS := $(BUILD)/eco_parasitics
 $(BUILD)/eco.odb: private NUM_CORES = 8
+$(BUILD)/eco.odb: export INPUT = $(BUILD_DIR)/detail_route.odb
+$(BUILD)/eco.odb: export PARASITICS = $(abspath $(ECO_PARASITICS))/parasitics
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	signoff run signoff/aquifer_tf.toml --only parasitics -D build=$(BUILD) -D stage=detail_route \
+	    --out $(ECO_PARASITICS) -j 4
 	$(call run_stage,eco,eco)
 
 $(BUILD)/final.odb: export INPUT = $(abspath $(FINISH_INPUT))

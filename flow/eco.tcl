@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 
 # The last setup and hold misses are mended on the routed database, with extracted parasitics.
 # Only the cells that repair adds or resizes move, and only their nets are routed again.
-read_db [file join $build detail_route.odb]
+read_db $::env(INPUT)
 set block [ord::get_db_block]
 source [file join $kit setRC.tcl]
 # Clock nets keep the layers of the global route.
@@ -19,22 +19,21 @@ read_sdc [file join $root constraints func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# EXTRACTION
+# PARASITICS
+# The ECO reads sign-off's own extraction of the routed database (its parasitics check, run by
+# the Makefile ahead of this stage into $PARASITICS): maximum RC at the slow corner and minimum
+# RC at the fast one. The flow's extraction with nominal RC read the sixth pass at -1.120 ns
+# where sign-off read -1.838 ns, so repair against it left misses that only sign-off saw.
 # Extraction rewrites every wire of the database as connected paths, and the detailed router
-# misreads such paths: a run through two vias lands on the wrong layer, and a turn into the
-# extended end of a pin becomes a diagonal (DRT-1010, which stopped the fourth pass's ECO on 38
-# nets into macro pins). The parasitics before the ECO are therefore extracted in a session of
-# their own, and this one only reads their SPEF files.
-set parasitics [file join $build eco_before]
-exec openroad -no_init -no_splash -threads [thread_count] << "
-    source [file join $root flow setup.tcl]
-    source [file join $root flow parasitics.tcl]
-    read_db [file join $build detail_route.odb]
-    read_routed_parasitics $parasitics
-    exit
-" >@ stdout 2>@ stderr
+# misreads such paths (DRT-1010, which stopped the fourth pass's ECO on 38 nets into macro
+# pins), so no extraction runs in this session.
+set parasitics $::env(PARASITICS)
 foreach corner [get_scenes] {
-    read_spef -corner $corner [file join $parasitics $corner.spef]
+    set spef [file join $parasitics $corner.spef]
+    if {![file exists $spef]} {
+        error "ECO: no sign-off parasitics for corner $corner ($spef)"
+    }
+    read_spef -corner $corner $spef
 }
 puts "before the ECO"
 report_stage_timing
