@@ -18,7 +18,10 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     puts [format "%s, corner %s, before: hold WNS %.3f ns" $mode $corner [worst_slack -min -corner $corner]]
 }
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+# The margin covers what routing and sign-off's fast parasitics (minimum RC) take away: the sixth
+# pass repaired these modes with 0.05 ns here and sign-off read shift hold -0.119 ns and capture
+# hold -0.126 ns after routing (14 and 27 endpoints).
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.0
 detailed_placement
 check_placement
 
