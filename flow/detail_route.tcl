@@ -30,9 +30,12 @@ detailed_route \
     -droute_end_iter 30 \
     -output_drc [file join $build route_drc.rpt] \
     -verbose 1
+report_trunk_lengths "after detailed route"
 
 # ANTENNAS AFTER ROUTING
 repair_routed_antennas [file join $build antenna.rpt] [file join $build route_drc.rpt]
+
+report_trunk_lengths "after antenna repair"
 
 # FILL
 # Plain filler cells only. Decap cells placed after routing can break Metal1 spacing to wires.
