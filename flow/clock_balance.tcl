@@ -220,6 +220,24 @@ proc region_trunk {name} {
     return $name
 }
 
+# A gate's clock pin, the nets from it up to its trunk buffer, its region's trunk and the
+# registers under it; empty when the pin reaches no trunk, the region has no free registers or
+# the gate drives no register.
+proc gate_branch {gate free_means} {
+    set clock [$gate findITerm CLK]
+    set nets [nets_up_to_trunk $clock]
+    if {![llength $nets]} {
+        return {}
+    }
+    lassign [driver_of [lindex $nets end]] kind driver
+    set trunk [region_trunk [[$driver getInst] getName]]
+    set registers [registers_under [[$gate findITerm GCLK] getNet]]
+    if {![dict exists $free_means $trunk] || ![llength $registers]} {
+        return {}
+    }
+    return [list $clock $nets $trunk $registers]
+}
+
 proc balance_gates {prefix} {
     set block [ord::get_db_block]
     set gates [lmap inst [$block getInsts] {
@@ -252,18 +270,8 @@ proc balance_gates {prefix} {
     set moved 0
     set padded 0
     foreach gate $gates {
-        set clock [$gate findITerm CLK]
-        set nets [nets_up_to_trunk $clock]
-        if {![llength $nets]} {
-            continue
-        }
-        lassign [driver_of [lindex $nets end]] kind driver
-        set trunk [region_trunk [[$driver getInst] getName]]
-        if {![dict exists $free_means $trunk]} {
-            continue
-        }
-        set registers [registers_under [[$gate findITerm GCLK] getNet]]
-        if {![llength $registers]} {
+        lassign [gate_branch $gate $free_means] clock nets trunk registers
+        if {$clock eq ""} {
             continue
         }
         set gated [mean_arrival $registers]
@@ -310,15 +318,8 @@ proc balance_gates {prefix} {
 
     # Gates now early by more than 100 ps get padding in front of their clock pin.
     foreach gate $gates {
-        set clock [$gate findITerm CLK]
-        set nets [nets_up_to_trunk $clock]
-        if {![llength $nets]} {
-            continue
-        }
-        lassign [driver_of [lindex $nets end]] kind driver
-        set trunk [region_trunk [[$driver getInst] getName]]
-        set registers [registers_under [[$gate findITerm GCLK] getNet]]
-        if {![dict exists $free_means $trunk] || ![llength $registers]} {
+        lassign [gate_branch $gate $free_means] clock nets trunk registers
+        if {$clock eq ""} {
             continue
         }
         set gated [mean_arrival $registers]
