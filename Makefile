@@ -271,7 +271,7 @@ check-mbist: $(CHECK_DB)
 check-reset: $(CHECK_DB)
 	python3 scripts/gate_sim.py reset $(CHECK_NETLIST)
 
-check-utilization check-clocks check-hold: check-%: $(CHECK_DB) scripts/check_layout.tcl scripts/layout_parasitics.tcl flow/parasitics.tcl
+check-utilization check-clocks check-hold: check-%: $(CHECK_DB) scripts/check_layout.tcl scripts/check_report.tcl scripts/layout_parasitics.tcl flow/netlist.tcl flow/parasitics.tcl
 	CHECK=$* DATABASE=$(CHECK_DB) $(OPENROAD) scripts/check_layout.tcl
 
 check-scan: $(CHECK_DB)
@@ -279,7 +279,7 @@ check-scan: $(CHECK_DB)
 
 check-ir-shift: check-scan-shift
 check-ir-mbist: check-mbist
-check-ir-shift check-ir-mbist: check-ir-%: $(CHECK_DB) scripts/ir_modes.tcl scripts/layout_parasitics.tcl flow/parasitics.tcl
+check-ir-shift check-ir-mbist: check-ir-%: $(CHECK_DB) scripts/ir_modes.tcl scripts/check_report.tcl scripts/layout_parasitics.tcl flow/parasitics.tcl
 	MODE=$* DATABASE=$(CHECK_DB) VCD=$(GATE_SIM)/$*.vcd $(OPENROAD) scripts/ir_modes.tcl
 
 # SIGN-OFF

@@ -2,31 +2,8 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root scripts layout_parasitics.tcl]
 set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "layout"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
-set reports [file join $root build checks]
-if {[info exists ::env(REPORT_DIR)]} {
-    set reports $::env(REPORT_DIR)
-}
-file mkdir $reports
-
-# REPORT
-# Every line goes to the terminal and to the check's own report. The last line is the verdict.
-set lines {}
-
-proc say {text} {
-    global lines
-    puts $text
-    lappend lines $text
-}
-
-proc finish {passed figures} {
-    global check lines reports
-    set verdict [expr {$passed ? "PASS" : "FAIL"}]
-    say "$verdict $check $figures"
-    set out [open [file join $reports $check.txt] w]
-    puts $out [join $lines \n]
-    close $out
-    exit [expr {$passed ? 0 : 1}]
-}
+source [file join $root scripts check_report.tcl]
+source [file join $root flow netlist.tcl]
 
 proc area {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
@@ -38,23 +15,7 @@ proc counted {master} {
 }
 
 # CLOCK TRACING
-# The driver of a net as {port NAME} or {pin ITERM}.
-proc driver_of {net} {
-    if {$net eq "NULL"} {
-        return {}
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return [list port [$bterm getName]]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [list pin $iterm]
-        }
-    }
-    return {}
-}
+# driver_of, which gives the driver of a net as {port NAME} or {pin ITERM}, is in netlist.tcl.
 
 # The walk from a clock pin back through buffers, inverters and clock gates: the nets it passes
 # and what stands at its end, a port name, a multiplexer instance or nothing.

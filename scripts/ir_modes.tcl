@@ -2,32 +2,11 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root scripts layout_parasitics.tcl]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
-set reports [file join $root build checks]
-if {[info exists ::env(REPORT_DIR)]} {
-    set reports $::env(REPORT_DIR)
-}
-file mkdir $reports
 set check [string trimright ir_$mode _]
 set supply 1.2
 set limit 1.6
 
-# REPORT
-set lines {}
-
-proc say {text} {
-    global lines
-    puts $text
-    lappend lines $text
-}
-
-proc finish {passed figures} {
-    global check lines reports
-    say "[expr {$passed ? "PASS" : "FAIL"}] $check $figures"
-    set out [open [file join $reports $check.txt] w]
-    puts $out [join $lines \n]
-    close $out
-    exit [expr {$passed ? 0 : 1}]
-}
+source [file join $root scripts check_report.tcl]
 
 # The module scope of the design in a VCD: the deepest scope that holds the design's clock and
 # scan ports.
