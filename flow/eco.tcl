@@ -27,13 +27,15 @@ set_propagated_clock [all_clocks]
 # Extraction rewrites every wire of the database as connected paths, and the detailed router
 # misreads such paths (DRT-1010, which stopped the fourth pass's ECO on 38 nets into macro
 # pins), so no extraction runs in this session.
+# Sign-off names its corners in full (slow_1p08V_125C, fast_1p32V_m40C), the flow by role.
 set parasitics $::env(PARASITICS)
 foreach corner [get_scenes] {
-    set spef [file join $parasitics $corner.spef]
-    if {![file exists $spef]} {
-        error "ECO: no sign-off parasitics for corner $corner ($spef)"
+    set spef [glob -nocomplain [file join $parasitics ${corner}_*.spef]]
+    if {[llength $spef] != 1} {
+        error "ECO: [llength $spef] sign-off SPEF files for corner $corner in $parasitics"
     }
-    read_spef -corner $corner $spef
+    puts "corner $corner reads [file tail [lindex $spef 0]]"
+    read_spef -corner $corner [lindex $spef 0]
 }
 puts "before the ECO"
 report_stage_timing
