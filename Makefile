@@ -153,9 +153,11 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(call run_stage,detail_route,detail_route)
 
 # The ECO repairs against sign-off's own extraction of the routed database (flow/eco.tcl), which
-# its parasitics check writes; the check must pass and leave a SPEF for each corner.
+# its parasitics check writes; the check must pass and leave a SPEF for each corner. Its
+# detailed routes take most of its time (two hours at 8 threads on the fifth pass), so it runs
+# with the detailed router's thread count.
 ECO_PARASITICS := $(BUILD)/eco_parasitics
-$(BUILD)/eco.odb: private NUM_CORES = 8
+$(BUILD)/eco.odb: private NUM_CORES = 14
 $(BUILD)/eco.odb: export INPUT = $(BUILD_DIR)/detail_route.odb
 $(BUILD)/eco.odb: export PARASITICS = $(abspath $(ECO_PARASITICS))/parasitics
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
