@@ -4,6 +4,7 @@ set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "layout"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
 source [file join $root scripts check_report.tcl]
 source [file join $root flow netlist.tcl]
+source [file join $root flow report.tcl]
 
 proc area {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
@@ -59,27 +60,7 @@ proc tree_nets {iterm} {
     return [lindex [trace_clock $iterm] 0]
 }
 
-# Length of a routed wire in database units, summed over its paths. A via keeps the path's
-# last point, and a junction starts at the point that follows it.
-proc wire_length {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set length 0
-    set last {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            lassign [$decoder getPoint] x y
-            if {$last ne ""} {
-                lassign $last x0 y0
-                incr length [expr {abs($x - $x0) + abs($y - $y0)}]
-            }
-            set last [list $x $y]
-        } elseif {$op <= $odb::dbWireDecoder_VWIRE} {
-            set last {}
-        }
-    }
-    return $length
-}
+# wire_length, the length of a routed wire in database units, is in report.tcl.
 
 # Routed length, half-perimeter of the pins' box and load count of a net, in um.
 proc net_extent {net} {
