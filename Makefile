@@ -78,7 +78,7 @@ $(BUILD)/global_route.stamp: $(BUILD)/hold_capture.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/electrical.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/report.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/trunk_report.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
@@ -273,7 +273,7 @@ check-mbist: $(CHECK_DB)
 check-reset: $(CHECK_DB)
 	python3 scripts/gate_sim.py reset $(CHECK_NETLIST)
 
-check-utilization check-clocks check-hold: check-%: $(CHECK_DB) scripts/check_layout.tcl scripts/check_report.tcl scripts/layout_parasitics.tcl flow/netlist.tcl flow/parasitics.tcl
+check-utilization check-clocks check-hold: check-%: $(CHECK_DB) scripts/check_layout.tcl scripts/check_report.tcl scripts/layout_parasitics.tcl flow/netlist.tcl flow/trunk_report.tcl flow/parasitics.tcl
 	CHECK=$* DATABASE=$(CHECK_DB) $(OPENROAD) scripts/check_layout.tcl
 
 check-scan: $(CHECK_DB)

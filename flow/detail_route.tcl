@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] trunk_report.tcl]
 
 read_db [file join $build global_route.odb]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

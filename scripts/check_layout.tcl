@@ -4,7 +4,7 @@ set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "layout"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
 source [file join $root scripts check_report.tcl]
 source [file join $root flow netlist.tcl]
-source [file join $root flow report.tcl]
+source [file join $root flow trunk_report.tcl]
 
 proc area {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
@@ -60,7 +60,7 @@ proc tree_nets {iterm} {
     return [lindex [trace_clock $iterm] 0]
 }
 
-# wire_length, the length of a routed wire in database units, is in report.tcl.
+# wire_length, the length of a routed wire in database units, is in trunk_report.tcl.
 
 # Routed length, half-perimeter of the pins' box and load count of a net, in um.
 proc net_extent {net} {
