@@ -69,10 +69,10 @@ $(BUILD)/repair.stamp: $(BUILD)/macro_clock.odb FORCE
 	$(call stamp,$< flow/repair.tcl flow/report.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/hold_shift.stamp: $(BUILD)/repair.odb FORCE
-	$(call stamp,$< flow/hold_mode.tcl flow/setup.tcl constraints/shift.sdc constraints/scan.sdc constraints/common.sdc)
+	$(call stamp,$< flow/hold_mode.tcl flow/netlist.tcl flow/setup.tcl constraints/shift.sdc constraints/scan.sdc constraints/common.sdc)
 
 $(BUILD)/hold_capture.stamp: $(BUILD)/hold_shift.odb FORCE
-	$(call stamp,$< flow/hold_mode.tcl flow/setup.tcl constraints/capture.sdc constraints/scan.sdc constraints/common.sdc)
+	$(call stamp,$< flow/hold_mode.tcl flow/netlist.tcl flow/setup.tcl constraints/capture.sdc constraints/scan.sdc constraints/common.sdc)
 
 $(BUILD)/global_route.stamp: $(BUILD)/hold_capture.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/electrical.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/report.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)

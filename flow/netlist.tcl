@@ -89,3 +89,21 @@ proc split_loads {points limit {full 0}} {
     return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit $full] \
                    [split_loads [lrange $sorted $cut end] $limit $full]]
 }
+
+# SYNCHRONIZERS
+# A synchronizer's first stage is the only plain flop (scan leaves it out of the chains), and
+# its output must reach the second stage's D pin alone, with the whole cycle to settle. Hold
+# repair in shift and capture put a delay cell there on three of the four synchronizers of the
+# seventh pass, so these nets are kept from repair (dont_touch) ahead of every hold repair.
+proc synchronizer_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm Q] getNet]
+            if {$net ne "NULL"} {
+                lappend nets [get_nets -of_objects [get_pins [$inst getName]/Q]]
+            }
+        }
+    }
+    return $nets
+}
