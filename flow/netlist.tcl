@@ -92,9 +92,9 @@ proc split_loads {points limit {full 0}} {
 
 # SYNCHRONIZERS
 # A synchronizer's first stage is the only plain flop (scan leaves it out of the chains), and
-# its output must reach the second stage's D pin alone, with the whole cycle to settle. Hold
-# repair in shift and capture put a delay cell there on three of the four synchronizers of the
-# seventh pass, so these nets are kept from repair (dont_touch) ahead of every hold repair.
+# its output must reach the second stage's D pin alone, with the whole cycle to settle. The shift
+# hold stage of the seventh pass put a delay cell there on three of the four synchronizers, so
+# these nets are kept from repair (dont_touch) ahead of every hold repair.
 proc synchronizer_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
