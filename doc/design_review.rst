@@ -424,3 +424,16 @@ In the sixth pass (``runs/sixth-pass.rst``):
   0.64 ns. This stays open, with sign-off's port skew.
 
 C5 and C7 are still open.
+
+In the seventh pass (``runs/seventh-pass.rst``):
+
+* C1 (still open): all five lower gap crossings, group 0's too, run 6.2 to 7.1 times their box
+  after detailed routing, and the same after antenna repair, which gave no trunk a diode. The
+  detour is the global router's: the crossings' guides in the global-route database already run
+  from the gap at x 1,339 um to x 2,268 to 2,304 um, round the open core east of row M1, and
+  the one overflow that global route leaves lies in the gap itself with no capacity. The fix is
+  room kept for the crossings in the gap, or their route ahead of the signal nets.
+* The output register's gate (port skew): its 96 registers placed beside their pins, in a copy
+  of the flow, made its subtree three levels deep over 35 by 461 um, but left the registers
+  0.23 ns later, since the gate at the east edge takes its clock from a leaf of the lower
+  channel's subtree. The gate needs a feed of its own from the trunk buffer.

@@ -138,3 +138,13 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; 0 antenna nets
      - 1,351,683
      - sixth-pass
+   * - seventh-pass
+     - 531b371
+     - detailed route (0 violations, 0 antenna nets after three repair rounds) and GDS without the ECO; the ECO with sign-off's parasitics started and not ended in the session
+     - -0.788 after repair; -0.972 at global route (its own parasitics); -1.197 routed (flow, extracted); -1.831 routed (signoff)
+     - -4.89 after repair; -55.78 at global route; -9.46 routed (flow); -36.23 routed (signoff)
+     - -0.407 routed (fast, flow); -0.152 (fast, signoff), -0.090 (typical, signoff)
+     - 1 at the end
+     - 0 router violations; 0 antenna nets
+     - 1,379,490
+     - seventh-pass
