@@ -1,5 +1,5 @@
 # TRUNK LENGTHS
-# Routed lengths of the clock trunk nets, for the detailed route stage and the layout check.
+# Routed length and box of nets, for the detailed route stage's trunk report and the layout check.
 
 # Length of a routed wire in database units, summed over its paths. A via keeps the path's
 # last point, and a junction starts at the point that follows it.
@@ -23,6 +23,27 @@ proc wire_length {wire} {
     return $length
 }
 
+# Routed length, half-perimeter of the pins' box and load count of a net, in um.
+proc net_extent {net} {
+    set loads 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [wire_length $wire]}]
+    set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    list [expr {$length / $unit}] [expr {$box / $unit}] $loads
+}
+
 # Routed length of each clock trunk net of 100 um or more against the half-perimeter of its
 # pins, in um. The routed sixth pass had the lower gap crossings at 5.4 to 7.1 times their box
 # where global route had them short; this report at each routing step shows where they grow.
@@ -34,23 +55,11 @@ proc report_trunk_lengths {when} {
 }
 
 proc trunk_lengths {when} {
-    set block [ord::get_db_block]
-    set unit [expr {double([$block getDbUnitsPerMicron])}]
-    foreach net [$block getNets] {
+    foreach net [[ord::get_db_block] getNets] {
         if {![string match clock_trunk* [$net getName]]} {
             continue
         }
-        set wire [$net getWire]
-        set length [expr {$wire eq "NULL" ? 0 : [wire_length $wire] / $unit}]
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend xs [$box xCenter]
-            lappend ys [$box yCenter]
-        }
-        set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+        lassign [net_extent $net] length box
         if {$box >= 100} {
             puts [format "trunk %s: %s, routed %.0f um for a box of %.0f um" $when [$net getName] $length $box]
         }

@@ -60,28 +60,7 @@ proc tree_nets {iterm} {
     return [lindex [trace_clock $iterm] 0]
 }
 
-# wire_length, the length of a routed wire in database units, is in trunk_report.tcl.
-
-# Routed length, half-perimeter of the pins' box and load count of a net, in um.
-proc net_extent {net} {
-    set loads 0
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-        set box [$iterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0 : [wire_length $wire]}]
-    set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    list [expr {$length / $unit}] [expr {$box / $unit}] $loads
-}
+# wire_length and net_extent, the routed length and box of a net, are in trunk_report.tcl.
 
 # A DEF is read over the kit views, for small cases that have no database.
 proc open_design {path} {
