@@ -86,9 +86,7 @@ global_route -start_incremental
 # test_mode's net is buffered too (electrical.tcl).
 repair_design_all
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
-# Synchronizer first stages keep their output to the second stage alone (netlist.tcl).
-set_dont_touch [synchronizer_nets]
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+repair_hold 0.03
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -121,9 +121,7 @@ repair_design_all
 # (GRT-0703). Repair here therefore sizes, swaps and clones, and buffers no path: the ECO, which
 # takes chains out before its incremental route opens, buffers what is left.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
-# Synchronizer first stages keep their output to the second stage alone (netlist.tcl).
-set_dont_touch [synchronizer_nets]
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+repair_hold 0.05
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $build congestion.rpt]
 check_placement

@@ -22,9 +22,7 @@ foreach corner {slow fast} {
 # The margin covers what routing and sign-off's fast parasitics (minimum RC) take away: the sixth
 # pass repaired these modes with 0.05 ns here and sign-off read shift hold -0.119 ns and capture
 # hold -0.126 ns after routing (14 and 27 endpoints).
-# Synchronizer first stages keep their output to the second stage alone (netlist.tcl).
-set_dont_touch [synchronizer_nets]
-repair_timing -hold -hold_margin 0.15 -setup_margin 0.0
+repair_hold 0.15
 detailed_placement
 check_placement
 

@@ -94,7 +94,7 @@ proc split_loads {points limit {full 0}} {
 # A synchronizer's first stage is the only plain flop (scan leaves it out of the chains), and
 # its output must reach the second stage's D pin alone, with the whole cycle to settle. The shift
 # hold stage of the seventh pass put a delay cell there on three of the four synchronizers, so
-# these nets are kept from repair (dont_touch) ahead of every hold repair.
+# these nets are kept from repair (dont_touch) in every hold repair, which repair_hold does.
 proc synchronizer_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -106,4 +106,10 @@ proc synchronizer_nets {} {
         }
     }
     return $nets
+}
+
+# Hold repair of every stage: the synchronizer nets are kept out, and setup is not given away.
+proc repair_hold {margin} {
+    set_dont_touch [synchronizer_nets]
+    repair_timing -hold -hold_margin $margin -setup_margin 0.0
 }

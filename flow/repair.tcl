@@ -25,9 +25,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -ve
 # Chains of rebuffer cells come out, and the paths they sat on are mended by sizing alone.
 remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
-# Synchronizer first stages keep their output to the second stage alone (netlist.tcl).
-set_dont_touch [synchronizer_nets]
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+repair_hold 0.05
 detailed_placement
 check_placement
 
