@@ -45,50 +45,50 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(VERILOG_FILES) $(wildcard design.json) flow/config.mk flow/synth_registers.tcl $(LIB_FILES))
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/pins.tcl flow/setup.tcl flow/config.mk $(KIT_LEFS) $(KIT_LIBS))
+	$(call stamp,$< flow/floorplan.tcl flow/pins.tcl flow/setup.tcl flow/wire_rc.tcl flow/config.mk $(KIT_LEFS) $(KIT_LIBS))
 
 $(BUILD)/scan.stamp: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$< flow/scan_replace.tcl flow/netlist.tcl flow/setup.tcl)
+	$(call stamp,$< flow/scan_replace.tcl flow/netlist.tcl flow/setup.tcl flow/wire_rc.tcl)
 
 $(BUILD)/pdn.stamp: $(BUILD)/scan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl flow/setup.tcl)
+	$(call stamp,$< flow/pdn.tcl flow/setup.tcl flow/wire_rc.tcl)
 
 $(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/netlist.tcl flow/pins.tcl flow/setup.tcl flow/config.mk constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/place.tcl flow/netlist.tcl flow/pins.tcl flow/setup.tcl flow/wire_rc.tcl flow/config.mk constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/stitch.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$< flow/stitch.tcl flow/netlist.tcl flow/setup.tcl)
+	$(call stamp,$< flow/stitch.tcl flow/netlist.tcl flow/setup.tcl flow/wire_rc.tcl)
 
 $(BUILD)/cts.stamp: $(BUILD)/stitch.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_regions.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/cts.tcl flow/clock_regions.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/macro_clock.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< flow/macro_clock.tcl flow/clock_balance.tcl flow/clock_regions.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/macro_clock.tcl flow/clock_balance.tcl flow/clock_regions.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/repair.stamp: $(BUILD)/macro_clock.odb FORCE
-	$(call stamp,$< flow/repair.tcl flow/report.tcl flow/netlist.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/repair.tcl flow/report.tcl flow/netlist.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/hold_shift.stamp: $(BUILD)/repair.odb FORCE
-	$(call stamp,$< flow/hold_mode.tcl flow/netlist.tcl flow/setup.tcl constraints/shift.sdc constraints/scan.sdc constraints/common.sdc)
+	$(call stamp,$< flow/hold_mode.tcl flow/netlist.tcl flow/setup.tcl flow/wire_rc.tcl constraints/shift.sdc constraints/scan.sdc constraints/common.sdc)
 
 $(BUILD)/hold_capture.stamp: $(BUILD)/hold_shift.odb FORCE
-	$(call stamp,$< flow/hold_mode.tcl flow/netlist.tcl flow/setup.tcl constraints/capture.sdc constraints/scan.sdc constraints/common.sdc)
+	$(call stamp,$< flow/hold_mode.tcl flow/netlist.tcl flow/setup.tcl flow/wire_rc.tcl constraints/capture.sdc constraints/scan.sdc constraints/common.sdc)
 
 $(BUILD)/global_route.stamp: $(BUILD)/hold_capture.odb FORCE
-	$(call stamp,$< flow/global_route.tcl flow/electrical.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/report.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/global_route.tcl flow/electrical.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/netlist.tcl flow/report.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/trunk_report.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/trunk_report.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/eco.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
 # ECO=0 takes the routed database straight to the finish.
 ECO ?= 1
 FINISH_INPUT := $(if $(filter 1,$(ECO)),$(BUILD)/eco.odb,$(BUILD)/detail_route.odb)
 
 $(BUILD)/final.stamp: $(FINISH_INPUT) FORCE
-	$(call stamp,$< flow/finish.tcl flow/setup.tcl)
+	$(call stamp,$< flow/finish.tcl flow/setup.tcl flow/wire_rc.tcl)
 
 # SYNTHESIS
 # ORFS is stopped at its netlist. The later stages are our own and start from that netlist.
@@ -249,7 +249,7 @@ $(BUILD)/views_sdc/func.sdc: $(wildcard constraints/*.sdc)
 	! grep -n set_driving_cell $(@D)/*.sdc || { rm -f $@; exit 1; }
 
 # Timing model and SPEF of one corner, in a session of its own.
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/views_sdc/func.sdc $(VIEWS)/$(DESIGN_NAME).lef flow/views.tcl flow/parasitics.tcl
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/views_sdc/func.sdc $(VIEWS)/$(DESIGN_NAME).lef flow/views.tcl flow/parasitics.tcl flow/wire_rc.tcl
 	CORNER=$* $(call view_session,model,model_$*) || { rm -f $@; exit 1; }
 	CORNER=$* $(call view_session,read_model,read_model_$*) || { rm -f $@; exit 1; }
 
@@ -273,7 +273,7 @@ check-mbist: $(CHECK_DB)
 check-reset: $(CHECK_DB)
 	python3 scripts/gate_sim.py reset $(CHECK_NETLIST)
 
-check-utilization check-clocks check-hold: check-%: $(CHECK_DB) scripts/check_layout.tcl scripts/check_report.tcl scripts/layout_parasitics.tcl flow/netlist.tcl flow/trunk_report.tcl flow/parasitics.tcl
+check-utilization check-clocks check-hold: check-%: $(CHECK_DB) scripts/check_layout.tcl scripts/check_report.tcl scripts/layout_parasitics.tcl flow/netlist.tcl flow/trunk_report.tcl flow/parasitics.tcl flow/wire_rc.tcl
 	CHECK=$* DATABASE=$(CHECK_DB) $(OPENROAD) scripts/check_layout.tcl
 
 check-scan: $(CHECK_DB)
@@ -281,7 +281,7 @@ check-scan: $(CHECK_DB)
 
 check-ir-shift: check-scan-shift
 check-ir-mbist: check-mbist
-check-ir-shift check-ir-mbist: check-ir-%: $(CHECK_DB) scripts/ir_modes.tcl scripts/check_report.tcl scripts/layout_parasitics.tcl flow/parasitics.tcl
+check-ir-shift check-ir-mbist: check-ir-%: $(CHECK_DB) scripts/ir_modes.tcl scripts/check_report.tcl scripts/layout_parasitics.tcl flow/parasitics.tcl flow/wire_rc.tcl
 	MODE=$* DATABASE=$(CHECK_DB) VCD=$(GATE_SIM)/$*.vcd $(OPENROAD) scripts/ir_modes.tcl
 
 # SIGN-OFF

@@ -49,7 +49,7 @@ write_db $::env(OUTPUT)
 # TIMING AFTER ROUTING
 # Extraction rewrites the wires it reads, so it runs after the database is saved. The ECO starts
 # from these figures.
-source [file join $kit setRC.tcl]
+set_corner_rc
 set ::clock_tree_built 1
 read_sdc [file join $root constraints func.sdc]
 unset_case_analysis [get_ports scan_en]

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 # Only the cells that repair adds or resizes move, and only their nets are routed again.
 read_db $::env(INPUT)
 set block [ord::get_db_block]
-source [file join $kit setRC.tcl]
+set_corner_rc
 # Clock nets keep the layers of the global route.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1]

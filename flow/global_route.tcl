@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] tree_arrivals.tcl]
 
 read_db [file join $build hold_capture.odb]
 set block [ord::get_db_block]
-source [file join $kit setRC.tcl]
+set_corner_rc
 # Clock nets route on Metal4 and above. With all layers open, clock nets in the middle rows of
 # the third pass were laid up to 7.6 times their bounding box, and the routed group trees
 # spread by up to 2.9 ns inside a group (85 ps between group means before routing).

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] netlist.tcl]
 # session of its own, and only hold is repaired here. Functional setup is repaired again after.
 set mode $::env(MODE)
 read_db $::env(INPUT)
-source [file join $kit setRC.tcl]
+set_corner_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1]
 estimate_parasitics -placement

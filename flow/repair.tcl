@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
 
 read_db [file join $build macro_clock.odb]
-source [file join $kit setRC.tcl]
+set_corner_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1]
 estimate_parasitics -placement

@@ -34,3 +34,7 @@ proc find_macro {name} {
     }
     return [lindex $found 0]
 }
+
+# WIRE RC
+# Stages set the wire RC of each corner with set_corner_rc.
+source [file join [file dirname [info script]] wire_rc.tcl]

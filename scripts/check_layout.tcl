@@ -149,7 +149,7 @@ proc check_clocks {} {
     if {$found ne ""} {
         say "parasitics $found"
     } else {
-        source [file join $kit setRC.tcl]
+        set_corner_rc
         estimate_parasitics -placement
         say "parasitics estimated from placement"
     }
