@@ -31,6 +31,75 @@ if {[llength $macro_nets] != 1} {
     error "macro clock pins on [llength $macro_nets] nets: $macro_nets"
 }
 
+# CLOCK GATE PARTS
+# A gate whose registers spread wide gets a subtree as wide, and stands its levels behind the
+# free registers: the output register's gate drove 96 registers over 1,997 by 435 um through
+# seven levels in the seventh pass, 1.017 ns behind the clock's mean at the slow corner, past
+# sign-off's port skew. Such a gate's registers are split at the median along the longer side
+# of their box until no part is wider than gate_part_extent, and each part after the first gets
+# a copy of the gate on the same clock, enable and test enable, so that every part has a subtree
+# of its own as small as the other gates' (three levels over some 500 um). The original keeps
+# the first part, and every gate stands at the centre of its part.
+set gate_part_extent [ord::microns_to_dbu 600]
+proc split_extent {points extent} {
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $extent || [llength $points] < 2} {
+        return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set cut [expr {[llength $sorted] / 2}]
+    return [concat [split_extent [lrange $sorted 0 [expr {$cut - 1}]] $extent] \
+                   [split_extent [lrange $sorted $cut end] $extent]]
+}
+proc place_at_centre {inst part} {
+    set x [expr {[tcl::mathop::+ {*}[lmap p $part {lindex $p 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap p $part {lindex $p 2}]] / [llength $part]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set gate_parts 0
+foreach gate [lmap inst [$block getInsts] {expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? $inst : [continue]}}] {
+    set out [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+    }
+    if {[llength $points] < 2} {
+        continue
+    }
+    set parts [split_extent $points $gate_part_extent]
+    place_at_centre $gate [lindex $parts 0]
+    set index 1
+    foreach part [lrange $parts 1 end] {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$index"]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set net [odb::dbNet_create $block "[$out getName]_part$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach point $part {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_at_centre $copy $part
+        incr index
+        incr gate_parts
+    }
+    if {[llength $parts] > 1} {
+        puts "clock gate [$gate getName]: [llength $points] registers in [llength $parts] parts"
+    }
+}
+puts "clock gate copies for wide gates: $gate_parts"
+
 # TRUNKS
 # Each multiplexer output gets a trunk with one buffer per region, and the tree builder builds
 # a subtree under each trunk buffer and under each clock gate. Without the list of nets it
