@@ -79,8 +79,12 @@ The corners are those of the kit's views.
      - 1.32 V, -40 C
      - 1.32 V, -55 C
 
-The flow's extraction rules hold a single model, and sign-off extracts every corner with it,
-so the three SPEF files are the same apart from their date line. The timing models are written
+The flow's extraction rules hold a single model, and sign-off extracts every corner with it at
+the kit's cut resistances, then scales the capacitance by 1.12 at slow and 0.88 at fast. The
+views' SPEF files are written the same way (``flow/wire_rc.tcl``): one extraction, whose three
+files differ only in their date line and in the capacitance unit of their header (``*C_UNIT
+1.12 PF`` at slow, ``1 PF`` at typical, ``0.88 PF`` at fast), which a reader of the files must
+honour. The timing models are written
 from the functional constraints with ``set_driving_cell`` left out, because
 ``write_timing_model`` counts an input's driving cell into every arc, the clock pins' included.
 The models hold the block's own clock insertion delay in their arcs.
