@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] electrical.tcl]
 source [file join [file dirname [info script]] antennas.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] clock_regions.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 # The last setup and hold misses are mended on the routed database, with extracted parasitics.
 # Only the cells that repair adds or resizes move, and only their nets are routed again.
@@ -81,10 +83,15 @@ foreach net [$block getNets] {
 remove_rebuffer_chains
 global_route -start_incremental
 
-# Slew and capacitance first: in the third pass 1,362 pins broke the slew limit once the
+# Tie nets across rows M1 and M2 get a tie cell on each side first (ties.tcl).
+puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets [clock_regions]]"
+# Slew and capacitance next: in the third pass 1,362 pins broke the slew limit once the
 # nets were routed, on drivers that had been sized against placement estimates.
-# test_mode's net is buffered too (electrical.tcl).
-repair_design_all
+# test_mode's net is buffered too (electrical.tcl). On the seventh pass repair left no miss
+# that it saw against sign-off's parasitics, and sign-off still found 40 slew and 59
+# capacitance misses at slow after the ECO's route (build/signoff/run7_eco), so the repaired
+# nets are kept 10 % inside the limits for what the route changes.
+repair_design_all -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 repair_hold 0.03
 

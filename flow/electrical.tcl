@@ -5,9 +5,10 @@
 # with 9.1 ns of slew at the slow corner and setup misses behind it. The functional value is
 # freed for repair_design alone: so freed, repair_design took the routed fifth pass from 925 to
 # 20 slew misses (239 buffers). Timing repair sees the functional value again. Global route
-# and the ECO use it; placement and the repair after the trees do not yet.
-proc repair_design_all {} {
+# and the ECO use it; placement and the repair after the trees do not yet. Arguments go to
+# repair_design.
+proc repair_design_all {args} {
     unset_case_analysis [get_ports test_mode]
-    repair_design
+    repair_design {*}$args
     set_case_analysis 0 [get_ports test_mode]
 }
