@@ -54,7 +54,7 @@ $(BUILD)/pdn.stamp: $(BUILD)/scan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl flow/setup.tcl flow/wire_rc.tcl)
 
 $(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/netlist.tcl flow/pins.tcl flow/setup.tcl flow/wire_rc.tcl flow/config.mk constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/place.tcl flow/ties.tcl flow/clock_regions.tcl flow/netlist.tcl flow/pins.tcl flow/setup.tcl flow/wire_rc.tcl flow/config.mk constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/stitch.stamp: $(BUILD)/place.odb FORCE
 	$(call stamp,$< flow/stitch.tcl flow/netlist.tcl flow/setup.tcl flow/wire_rc.tcl)

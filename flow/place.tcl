@@ -111,6 +111,10 @@ proc share_ties {master} {
 }
 share_ties sg13g2_tiehi
 share_ties sg13g2_tielo
+# A shared tie must not hold loads on both sides of rows M1 and M2 (ties.tcl).
+source [file join [file dirname [info script]] clock_regions.tcl]
+source [file join [file dirname [info script]] ties.tcl]
+puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets [clock_regions]]"
 
 # PORT BUFFERS
 # buffer_ports leaves out the clock ports. Those that feed more than one clock multiplexer get
