@@ -81,7 +81,7 @@ $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/trunk_report.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/ties.tcl flow/clock_regions.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
+	$(call stamp,$< flow/eco.tcl flow/ties.tcl flow/scan_hops.tcl flow/clock_regions.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
 # ECO=0 takes the routed database straight to the finish.
 ECO ?= 1

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] antennas.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_regions.tcl]
 source [file join [file dirname [info script]] ties.tcl]
+source [file join [file dirname [info script]] scan_hops.tcl]
 
 # The last setup and hold misses are mended on the routed database, with extracted parasitics.
 # Only the cells that repair adds or resizes move, and only their nets are routed again.
@@ -30,15 +31,18 @@ set_propagated_clock [all_clocks]
 # misreads such paths (DRT-1010, which stopped the fourth pass's ECO on 38 nets into macro
 # pins), so no extraction runs in this session.
 # Sign-off names its corners in full (slow_1p08V_125C, fast_1p32V_m40C), the flow by role.
-set parasitics $::env(PARASITICS)
-foreach corner [get_scenes] {
-    set spef [glob -nocomplain [file join $parasitics ${corner}_*.spef]]
-    if {[llength $spef] != 1} {
-        error "ECO: [llength $spef] sign-off SPEF files for corner $corner in $parasitics"
+proc read_signoff_parasitics {} {
+    set parasitics $::env(PARASITICS)
+    foreach corner [get_scenes] {
+        set spef [glob -nocomplain [file join $parasitics ${corner}_*.spef]]
+        if {[llength $spef] != 1} {
+            error "ECO: [llength $spef] sign-off SPEF files for corner $corner in $parasitics"
+        }
+        puts "corner $corner reads [file tail [lindex $spef 0]]"
+        read_spef -corner $corner [lindex $spef 0]
     }
-    puts "corner $corner reads [file tail [lindex $spef 0]]"
-    read_spef -corner $corner [lindex $spef 0]
 }
+read_signoff_parasitics
 puts "before the ECO"
 report_stage_timing
 
@@ -83,8 +87,16 @@ foreach net [$block getNets] {
 remove_rebuffer_chains
 global_route -start_incremental
 
-# Tie nets across rows M1 and M2 get a tie cell on each side first (ties.tcl).
+# Tie nets across rows M1 and M2 get a tie cell on each side first (ties.tcl), and long scan
+# hops a buffer of their own (scan_hops.tcl).
 puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets [clock_regions]]"
+puts "scan hops over 300 um given a buffer: [isolate_scan_hops 300]"
+# Nets that sign-off's SPEF does not hold, the ones just made and those that repair makes, need
+# an estimate: placement parasitics are estimated for every net and sign-off's SPEF is read over
+# them again, so that only the new nets keep the estimate; without it they would be timed with
+# no wire at all.
+estimate_parasitics -placement
+read_signoff_parasitics
 # Slew and capacitance next: in the third pass 1,362 pins broke the slew limit once the
 # nets were routed, on drivers that had been sized against placement estimates.
 # test_mode's net is buffered too (electrical.tcl). On the seventh pass repair left no miss
@@ -92,7 +104,13 @@ puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets [clock
 # capacitance misses at slow after the ECO's route (build/signoff/run7_eco), so the repaired
 # nets are kept 10 % inside the limits for what the route changes.
 repair_design_all -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
+# Timing repair sizes and swaps pins only. Its rebuffering builds a net's tree from the
+# estimate's source: with sign-off's SPEF read it failed on every driver of the seventh pass
+# (RSZ-0075, no buffer inserted), with a global-route estimate inside the incremental route it
+# stopped on a net whose routes rebuilt from the detailed wires missed a pin (RSZ-0074), and
+# with a placement estimate ahead of sign-off's SPEF it crashed in the global router's pin
+# lookup; all three tried on the seventh pass's ECO database.
+repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_buffering
 repair_hold 0.03
 
 set locked {}

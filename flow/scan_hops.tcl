@@ -1,0 +1,50 @@
+# LONG SCAN HOPS
+# Chains are stitched by place within their group, and where a chain passes from one part of its
+# group to the next, a register's output runs to the next register's scan input far across the
+# block: on the seventh pass 117 hops ran over 600 um and 149 more over 300 um, and the one from
+# u_line_fit's reciprocal multiplier (carry[7]) to u_table_unit.axial_hits[4], 1,500 um, put
+# 380 fF on a functional output that ends the worst setup path after the ECO (-1.155 ns at
+# slow, build/signoff/run7_eco). A scan input farther than the given distance from the output
+# that drives it, on a net that also has functional loads, gets a buffer of its own beside that
+# output, so that the functional net keeps only the buffer's input. Returns the number of new
+# buffers.
+proc isolate_scan_hops {distance_um} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set limit [ord::microns_to_dbu $distance_um]
+    set added 0
+    foreach inst [$block getInsts] {
+        set scan_in [$inst findITerm SCD]
+        if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+            continue
+        }
+        set net [$scan_in getNet]
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads < 2 || [llength [$net getBTerms]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        lassign [$scan_in getAvgXY] found_in xi yi
+        if {!$found || !$found_in || abs($x - $xi) + abs($y - $yi) <= $limit} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $master "scan_hop_buffer_$added"]
+        set hop [odb::dbNet_create $block "scan_hop_$added"]
+        $scan_in disconnect
+        $scan_in connect $hop
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $hop
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    return $added
+}
