@@ -32,14 +32,10 @@ if {[llength $macro_nets] != 1} {
 }
 
 # CLOCK GATE PARTS
-# A gate whose registers spread wide gets a subtree as wide, and stands its levels behind the
-# free registers: the output register's gate drove 96 registers over 1,997 by 435 um through
-# seven levels in the seventh pass, 1.017 ns behind the clock's mean at the slow corner, past
-# sign-off's port skew. Such a gate's registers are split at the median along the longer side
-# of their box until no part is wider than gate_part_extent, and each part after the first gets
-# a copy of the gate on the same clock, enable and test enable, so that every part has a subtree
-# of its own as small as the other gates' (three levels over some 500 um). The original keeps
-# the first part, and every gate stands at the centre of its part.
+# A gate whose registers spread wide gets a subtree as wide and deep, which stands its levels
+# behind the free registers (port skew at sign-off). Such a gate's registers are cut at the
+# median of the longer side until each part is at most 600 um wide, and each further part gets
+# a copy of the gate on the same clock and enables, placed at the part's centre.
 set gate_part_extent [ord::microns_to_dbu 600]
 proc split_extent {points extent} {
     set xs [lmap p $points {lindex $p 1}]

@@ -91,25 +91,18 @@ global_route -start_incremental
 # hops a buffer of their own (scan_hops.tcl).
 puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets [clock_regions]]"
 puts "scan hops over 300 um given a buffer: [isolate_scan_hops 300]"
-# Nets that sign-off's SPEF does not hold, the ones just made and those that repair makes, need
-# an estimate: placement parasitics are estimated for every net and sign-off's SPEF is read over
-# them again, so that only the new nets keep the estimate; without it they would be timed with
-# no wire at all.
+# New nets are not in sign-off's SPEF, so every net gets a placement estimate first and the
+# SPEF is read over it again.
 estimate_parasitics -placement
 read_signoff_parasitics
 # Slew and capacitance next: in the third pass 1,362 pins broke the slew limit once the
 # nets were routed, on drivers that had been sized against placement estimates.
-# test_mode's net is buffered too (electrical.tcl). On the seventh pass repair left no miss
-# that it saw against sign-off's parasitics, and sign-off still found 40 slew and 59
-# capacitance misses at slow after the ECO's route (build/signoff/run7_eco), so the repaired
-# nets are kept 10 % inside the limits for what the route changes.
+# test_mode's net is buffered too (electrical.tcl). The limits get a margin of 10 %, because
+# the ECO's own route lengthens some of the nets it repairs.
 repair_design_all -slew_margin 10 -cap_margin 10
-# Timing repair sizes and swaps pins only. Its rebuffering builds a net's tree from the
-# estimate's source: with sign-off's SPEF read it failed on every driver of the seventh pass
-# (RSZ-0075, no buffer inserted), with a global-route estimate inside the incremental route it
-# stopped on a net whose routes rebuilt from the detailed wires missed a pin (RSZ-0074), and
-# with a placement estimate ahead of sign-off's SPEF it crashed in the global router's pin
-# lookup; all three tried on the seventh pass's ECO database.
+# Setup repair only sizes and swaps pins. With a SPEF read, rebuffering fails on every driver
+# (RSZ-0075), and with a global-route estimate it stops on routes rebuilt from the detailed
+# wires that miss a pin (RSZ-0074).
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_buffering
 repair_hold 0.03
 

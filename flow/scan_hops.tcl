@@ -1,13 +1,8 @@
 # LONG SCAN HOPS
-# Chains are stitched by place within their group, and where a chain passes from one part of its
-# group to the next, a register's output runs to the next register's scan input far across the
-# block: on the seventh pass 117 hops ran over 600 um and 149 more over 300 um, and the one from
-# u_line_fit's reciprocal multiplier (carry[7]) to u_table_unit.axial_hits[4], 1,500 um, put
-# 380 fF on a functional output that ends the worst setup path after the ECO (-1.155 ns at
-# slow, build/signoff/run7_eco). A scan input farther than the given distance from the output
-# that drives it, on a net that also has functional loads, gets a buffer of its own beside that
-# output, so that the functional net keeps only the buffer's input. Returns the number of new
-# buffers.
+# Where a chain passes from one part of its group to the next, a register's output can run far
+# across the block to the next scan input and load a functional net with it. A scan input farther
+# than the given distance from its driver, on a net that also has functional loads, gets a buffer
+# of its own beside the driver.
 proc isolate_scan_hops {distance_um} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_2]

@@ -1,12 +1,8 @@
-# TIE NETS BY REGION
-# Placement shares its tie cells in parts of at most eight loads grouped by place, and such a
-# part can hold loads on both sides of rows M1 and M2. On the seventh pass one tiehi held BIST
-# mask pins of u_drift0 and u_drift3 and a register's reset across the rows, and its net ran
-# round through a gap: 1.70 ns of slew at u_drift3's A_BIST_BM[20] after the ECO, whose limit
-# is 0.595 ns. A tie net with loads in both the upper and the lower region (clock_regions.tcl)
-# keeps its cell for the side that holds more of them, with any loads in the east corridor,
-# which opens onto both, and the other side's loads get a new tie cell of the same kind at their
-# centre. Returns the number of new tie cells.
+# TIE NETS ACROSS THE ROWS
+# Placement shares a tie cell among up to eight nearby loads, and such a group can take loads on
+# both sides of rows M1 and M2, whose net then runs round through a gap with a slew far over a
+# macro pin's limit. Such a net keeps its cell for the side with more loads (with any loads in
+# the east corridor) and the other side's loads get a tie cell of their own at their centre.
 proc split_tie_nets {regions} {
     set block [ord::get_db_block]
     set added 0

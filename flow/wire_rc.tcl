@@ -1,12 +1,8 @@
 # WIRE RC BY CORNER
-# Sign-off extracts the routed block with the platform's rules at the kit's cut resistances
-# (Cont 22 ohm, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2, where the platform's RC file has 2,
-# 0.4 and 0.22 for the vias) and scales the extracted capacitance by 1.12 at the slow corner
-# and 0.88 at the fast one, as its SPEF files state (*C_UNIT). The flow estimates and extracts
-# with the same settings, so that its repairs see what sign-off sees: on the seventh pass the
-# flow's nominal extraction read -1.197 ns of setup slack where sign-off read -1.831 ns.
-# Resistances are in kilohm as set_layer_rc takes them; a corner not listed (typical) keeps the
-# nominal capacitance.
+# Sign-off extracts at the kit's cut resistances, 10 times the platform file's for Via1 to Via4,
+# and scales the extracted capacitance by 1.12 at slow and 0.88 at fast (the *C_UNIT of its
+# SPEF files). The flow estimates and extracts the same way, so that its repairs aim at
+# sign-off's figures. Resistances are in kilohm; typical keeps the nominal capacitance.
 set ::cut_resistance {Cont 22e-3 Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3}
 set ::corner_capacitance {slow 1.12 fast 0.88}
 
