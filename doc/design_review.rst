@@ -437,3 +437,35 @@ In the seventh pass (``runs/seventh-pass.rst``):
   of the flow, made its subtree three levels deep over 35 by 461 um, but left the registers
   0.23 ns later, since the gate at the east edge takes its clock from a leaf of the lower
   channel's subtree. The gate needs a feed of its own from the trunk buffer.
+
+In the eighth pass (``runs/eighth-pass.rst``):
+
+* C1 (still open): the five lower gap crossings run 2,103 to 2,281 um for boxes of 316 to
+  375 um after detailed routing, as before. Nothing was changed for them in this pass.
+* Gate parts (commit 94be0c1). The clock stage now cuts the registers of every gate that spreads
+  over 600 um into parts at the median of the longer side, each part with a copy of the gate on
+  the same clock, enable and test enable. Before its pass was routed, the change was read in a
+  separate review session that had no part in writing it, against the requirements, the
+  architecture and this review. What that reading raised, and where it stands:
+
+  - Each part still takes its clock from a leaf of its region's subtree, and all seven output
+    parts had to be fed from earlier nets by the gate balance. The parts are shallow enough for
+    that feed to bring them level; whether it holds after routing is read from sign-off's port
+    skew on this pass.
+  - Median cuts by count leave small parts where a few registers stand apart (1, 2 and 3
+    registers of the output gate). Cutting at the widest gap between registers would give fewer
+    and more even parts; not done.
+  - Every gate with two or more registers is now placed at the centre of its registers before
+    the trees are built, split or not.
+  - Registers of one enable now sit under several gates, so clock skew between the parts falls
+    on paths inside one gated stage (the accumulator loops under the arc sum gate among them),
+    and the enable reaches up to seven gates over about 2 mm before the gating check. Both are
+    judged by sign-off's slack check (hold and gating) on this pass.
+  - A gate whose registers lie on both sides of rows M1 and M2 and span more than 600 um is cut
+    before the region check, which would otherwise stop the clock stage (F1). The cut gives
+    each side its own gate, which is the fix F1 asks for, but the stop no longer fires for such
+    a gate.
+  - The copies are cells that the RTL does not name; sign-off's equivalence check passed on a
+    database with them (scratch run on the seventh pass's scan database).
+  - The 600 um bound is not derived in the plan. It matches the width of the gates whose
+    subtrees had three levels in the seventh pass.
