@@ -76,3 +76,136 @@ The worst path runs from ``u_reg_core.command_address[4]`` to ``u_lr1.addr_q[4]`
 buffers that placement sized (``place33216``, a buf_1 with 0.45 pF, and ``place30353``, a buf_2
 with 0.54 pF); the next 98 endpoints are mostly the sum and carry registers of
 ``u_line_fit``'s reciprocal multiplier (-0.65 to -1.06 ns).
+
+The seventh pass's ECO, run to its end
+--------------------------------------
+
+Before this pass was routed, the ECO of commit 300c4a4 ran to its end on the seventh pass
+(6 threads, about 55 minutes) and sign-off judged its database with slack, clocks, electrical,
+corners and parasitics only (``build/signoff/run7_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, slow corner
+     - Seventh pass, routed
+     - After one ECO round
+   * - setup WNS (func, mbist)
+     - -1.831 ns, 129 endpoints
+     - -1.155 ns, 61 endpoints
+   * - hold WNS
+     - -0.152 ns (fast)
+     - met in every mode
+   * - slew and capacitance misses
+     - 80 and 62
+     - 40 and 59
+
+Its setup repair inserted no buffer: every rebuffer failed (``RSZ-0075 makeBufferedNet failed
+for driver``), because with a SPEF read the resizer has no estimate from which to build a
+net's tree. A global-route estimate inside the incremental route stopped on a net whose routes,
+rebuilt from the detailed wires, missed a pin (``RSZ-0074``), and a placement estimate with the
+SPEF read over it crashed in the global router's pin lookup; so the ECO now sizes and swaps
+pins only. Its worst path after the round started on ``u_line_fit``'s reciprocal multiplier
+(``carry[7]``), whose output also ran 1,500 um to the next register of its scan chain (380 fF,
+1.13 ns). Such hops are now cut off by a buffer beside the driver, and the worst slew miss, a
+tiehi shared across rows M1 and M2 that held BIST mask pins of ``u_drift0`` and ``u_drift3``
+(1.70 ns at a pin whose limit is 0.595 ns), led to the tie split. A second round with the new
+ECO was started on the seventh pass and stopped in its antenna repair to free the cores for
+this pass; it added 310 cells (209 hop buffers, 8 tie cells) and had routed them with 0
+violations.
+
+ECO
+---
+
+The ECO (about 40 minutes at 14 threads, with its three antenna rounds of 68, 5 and 0 nets)
+read sign-off's parasitics of the routed pass::
+
+    before the ECO
+    corner slow: setup WNS -1.758 ns, TNS -33.83 ns, hold WNS -0.042 ns
+    corner fast: setup WNS 2.042 ns, TNS 0.00 ns, hold WNS -0.174 ns
+    electrical misses before the ECO: slew 60 capacitance 42
+    tie cells added for tie nets across rows M1 and M2: 13
+    scan hops over 300 um given a buffer: 206
+    ECO: 401 cells added, 994 nets to route again
+    after the ECO
+    corner slow: setup WNS -1.111 ns, TNS -27.23 ns, hold WNS 0.131 ns
+    corner fast: setup WNS 2.025 ns, TNS 0.00 ns, hold WNS 0.023 ns
+    electrical misses after the ECO: slew 24 capacitance 22
+
+The figures before the ECO are the flow's own extraction of the detailed route stage to the
+picosecond, and those after it are sign-off's, so the flow now reads what sign-off reads. Setup
+repair took its own view from -1.758 to -1.029 ns by sizing 28 cells and swapping 70 pins;
+hold repair added 70 buffers.
+
+Sign-off
+--------
+
+``signoff run --only`` with every check but drc, coverage, mutants and frozen, 8 jobs, about
+30 minutes, ``--record`` (``build/signoff/run8``)::
+
+    SIGNOFF PARTIAL aquifer_tf (not signed off): 23 passed; open: slack, clocks, electrical; not applicable: record; not run: coverage, mutants, frozen, drc, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Seventh pass, no ECO
+     - Eighth pass, one ECO round
+   * - setup, func and mbist, slow
+     - -1.831 ns, 129 endpoints
+     - -1.111 ns, 69 endpoints, TNS -27.23
+   * - hold, worst
+     - -0.152 ns (fast)
+     - +0.012 ns (fast, func); +0.023 ns (shift, capture)
+   * - port skew, core_clk, slow
+     - 1.017 ns, 96 registers (``u_output.trk_data``)
+     - 0.515 ns, 2 registers (``u_table_unit.axial_hits``)
+   * - clock-pin slew, typical
+     - 249 ps, 8 pins
+     - 212.6 ps, 5 pins
+   * - slew and capacitance misses, slow
+     - 80 and 62
+     - 18 and 22
+   * - utilization, cell area
+     - 53.36 %, 1,379,490 um2
+     - 53.67 %, 1,392,508 um2
+   * - IR drop, power (functional load)
+     - 0.334 %, 82.1 mW
+     - 0.320 %, 82.2 mW
+
+The worst setup path now runs from ``u_reg_core.table_data[10]`` to ``u_lr2.din_q[10]``, one
+of the distribution nets from the register core to the SRAM wrappers, and the reciprocal
+multiplier's carry-propagate stage follows it. The port skew that is left is on two registers
+of ``u_table_unit.axial_hits`` that stand 0.515 ns early, with 212.6 ps of clock slew on five
+of them, under a leaf net of group 0's east subtree that routes 362.5 um for a box of
+110.4 um.
+
+Own checks
+----------
+
+``make -k checks`` on the final database and netlist (``CHECK_DB`` named by its full path, so
+that ``make`` did not rebuild the stages), 2 threads:
+
+* scan shift pass (32 chains of 279 to 284), MBIST pass, reset pass;
+* utilization 53.67 %, hold share 2.92 % (2,494 cells), scan targets pass (chains within
+  1.79 %, the four synchronizers without a cell between their stages);
+* IR shift 0.141 % VDD and 0.144 % VSS (47.0 mW), MBIST 0.417 % and 0.477 % (150.6 mW), both
+  pass;
+* clock trees fail: group means 0.159 ns apart, macro branch 1.237 ns early, the lower gap
+  crossings 5.84 to 7.21 times their box and ``clknet_1_1__leaf_clock_tap_group0_east`` 3.29
+  times.
+
+Not run on this pass: drc, coverage and mutants (the CI dry run of commit 8f021af ran the last
+two and passed), the hand-off views, and a second ECO round.
+
+Next
+----
+
+* Buffer the long distribution nets from the register core to the SRAM wrappers before
+  routing, and give the reciprocal multiplier's carry-propagate stage more time (a third
+  pipeline stage or a faster adder), since the ECO cannot buffer.
+* Mend the east leaf of group 0 (port skew and clock slew) by a clock ECO on the routed
+  database, or keep the east region's sinks on one leaf.
+* A second ECO round for the electrical misses, with the ECO's new nets estimated nearer to
+  their routes.
+* Isolate long scan hops at stitching, where they are made, rather than in the ECO.

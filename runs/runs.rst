@@ -148,3 +148,23 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; 0 antenna nets
      - 1,379,490
      - seventh-pass
+   * - seventh-pass ECO
+     - 531b371
+     - one ECO round on sign-off's SPEF, to its end (``build/run7/eco.odb``); judged by sign-off's slack, clocks and electrical only
+     - -1.155 routed (signoff)
+     - -15.96 routed (signoff)
+     - met in every mode (signoff)
+     -
+     - 0 router violations
+     -
+     - eighth-pass
+   * - eighth-pass
+     - 531b371
+     - detailed route (0 violations, 0 antenna nets after three rounds), one ECO round and GDS; sign-off without drc, coverage, mutants and frozen
+     - -0.392 after repair; -1.125 at global route; -1.758 routed (flow and signoff alike); -1.111 after the ECO (signoff)
+     - -2.43 after repair; -107.44 at global route; -33.83 routed; -27.23 after the ECO
+     - +0.012 (fast, signoff), +0.023 in shift and capture
+     - 3 at the end
+     - 0 router violations; 0 antenna nets
+     - 1,392,508
+     - eighth-pass
