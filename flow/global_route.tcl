@@ -118,8 +118,9 @@ repair_design_all
 # Setup repair here strung 50 one-load rebuffer cells on one path of the fifth pass (about
 # 7 ns, u_line_fit.ss_ssz[1] to u_line_fit.nb_raw[6]). Taking chains out inside the incremental
 # route joins the routes of each removed buffer's nets, and the ECO of that pass stopped there
-# (GRT-0703). Repair here therefore sizes, swaps and clones, and buffers no path: the ECO, which
-# takes chains out before its incremental route opens, buffers what is left.
+# (GRT-0703). Repair here therefore sizes, swaps and clones, and buffers no path. Note that the
+# ECO cannot buffer either (eco.tcl), so a path that needs buffers must get them before this
+# stage.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_hold 0.05
 detailed_placement
