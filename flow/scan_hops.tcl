@@ -14,16 +14,9 @@ proc isolate_scan_hops {distance_um} {
             continue
         }
         set net [$scan_in getNet]
-        set driver ""
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                incr loads
-            }
-        }
-        if {$driver eq "" || $loads < 2 || [llength [$net getBTerms]]} {
+        lassign [driver_of $net] kind driver
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        if {$kind ne "pin" || $loads < 2 || [llength [$net getBTerms]]} {
             continue
         }
         lassign [$driver getAvgXY] found x y

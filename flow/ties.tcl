@@ -30,28 +30,24 @@ proc split_tie_nets {regions} {
         if {![dict exists $by_region upper] || ![dict exists $by_region lower]} {
             continue
         }
-        set moved [expr {[llength [dict get $by_region upper]] < [llength [dict get $by_region lower]] ? "upper" : "lower"}]
-        dict for {region loads} $by_region {
-            if {$region ne $moved} {
-                continue
-            }
-            set tie [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
-            set tie_net [odb::dbNet_create $block "[$net getName]_$region"]
-            [$tie findITerm [[$out getMTerm] getName]] connect $tie_net
-            set sx 0
-            set sy 0
-            foreach load $loads {
-                lassign $load iterm x y
-                $iterm disconnect
-                $iterm connect $tie_net
-                incr sx $x
-                incr sy $y
-            }
-            $tie setLocation [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
-            $tie setPlacementStatus PLACED
-            incr added
-            puts "tie net [$net getName]: [llength $loads] loads in the $region region get [$tie getName]"
+        set region [expr {[llength [dict get $by_region upper]] < [llength [dict get $by_region lower]] ? "upper" : "lower"}]
+        set loads [dict get $by_region $region]
+        set tie [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
+        set tie_net [odb::dbNet_create $block "[$net getName]_$region"]
+        [$tie findITerm [[$out getMTerm] getName]] connect $tie_net
+        set sx 0
+        set sy 0
+        foreach load $loads {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $tie_net
+            incr sx $x
+            incr sy $y
         }
+        $tie setLocation [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+        $tie setPlacementStatus PLACED
+        incr added
+        puts "tie net [$net getName]: [llength $loads] loads in the $region region get [$tie getName]"
     }
     return $added
 }
