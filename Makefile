@@ -80,12 +80,12 @@ $(BUILD)/global_route.stamp: $(BUILD)/hold_capture.odb FORCE
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/trunk_report.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
-$(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/ties.tcl flow/scan_hops.tcl flow/clock_regions.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
+ECO_FILES := flow/eco.tcl flow/ties.tcl flow/scan_hops.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/clock_regions.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc
 
-# ECO=0 takes the routed database straight to the finish.
-ECO ?= 1
-FINISH_INPUT := $(if $(filter 1,$(ECO)),$(BUILD)/eco.odb,$(BUILD)/detail_route.odb)
+# ECO is the number of ECO rounds before the finish, 0 to 3; 0 takes the routed database itself.
+ECO ?= 2
+ECO_CHAIN := detail_route eco eco2 eco3
+FINISH_INPUT := $(BUILD)/$(word $(words x $(wordlist 1,$(ECO),x x x)),$(ECO_CHAIN)).odb
 
 $(BUILD)/final.stamp: $(FINISH_INPUT) FORCE
 	$(call stamp,$< flow/finish.tcl flow/setup.tcl flow/wire_rc.tcl)
@@ -152,18 +152,28 @@ $(BUILD)/detail_route.odb: private NUM_CORES = 14
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(call run_stage,detail_route,detail_route)
 
-# The ECO repairs against sign-off's own extraction of the routed database (flow/eco.tcl), which
-# its parasitics check writes; the check must pass and leave a SPEF for each corner. Its
-# detailed routes take most of its time (two hours at 8 threads on the fifth pass), so it runs
-# with the detailed router's thread count.
-ECO_PARASITICS := $(BUILD)/eco_parasitics
-$(BUILD)/eco.odb: private NUM_CORES = 14
-$(BUILD)/eco.odb: export INPUT = $(BUILD_DIR)/detail_route.odb
-$(BUILD)/eco.odb: export PARASITICS = $(abspath $(ECO_PARASITICS))/parasitics
-$(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	signoff run signoff/aquifer_tf.toml --only parasitics -D build=$(BUILD) -D stage=detail_route \
-	    --out $(ECO_PARASITICS) -j 4
-	$(call run_stage,eco,eco)
+# ECO ROUNDS
+# Each round repairs against sign-off's own extraction of the database before it (flow/eco.tcl),
+# which its parasitics check writes; the check must pass and leave a SPEF for each corner. A
+# second round mends what the first one's new nets brought: on the eighth pass, 8 of the 22
+# capacitance misses after one round were on its buffers. A round that finds nothing to mend
+# writes its input unchanged. Detailed routes take most of a round's time, so it runs with the
+# detailed router's thread count.
+define eco_round
+$(BUILD)/$(1).stamp: $(BUILD)/$(2).odb FORCE
+	$$(call stamp,$$< $$(ECO_FILES))
+
+$(BUILD)/$(1).odb: private NUM_CORES = 14
+$(BUILD)/$(1).odb: export INPUT = $(BUILD_DIR)/$(2).odb
+$(BUILD)/$(1).odb: export PARASITICS = $(BUILD_DIR)/$(1)_parasitics/parasitics
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	signoff run signoff/aquifer_tf.toml --only parasitics -D build=$(BUILD) -D stage=$(2) \
+	    --out $(BUILD)/$(1)_parasitics -j 4
+	$$(call run_stage,eco,$(1))
+endef
+$(eval $(call eco_round,eco,detail_route))
+$(eval $(call eco_round,eco2,eco))
+$(eval $(call eco_round,eco3,eco2))
 
 $(BUILD)/final.odb: export INPUT = $(abspath $(FINISH_INPUT))
 $(BUILD)/final.odb: $(BUILD)/final.stamp

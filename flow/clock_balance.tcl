@@ -1,7 +1,8 @@
 # CLOCK BALANCE
 # Padding of the tree roots and of late clock gates, shared by the clock stage (placement
-# parasitics) and global route (global-route parasitics). The caller sets ::clock_parasitics to
-# placement or global_routing. At global route the caller has opened an incremental route and
+# parasitics), global route (global-route parasitics) and the ECO (sign-off's extraction, with a
+# placement estimate for new nets). The caller sets ::clock_parasitics to placement,
+# global_routing or signoff. At global route the caller has opened an incremental route and
 # keeps it open: the resizer's insert_buffer keeps the routed estimate, and the padding's own
 # nets, short ones beside the multiplexers, are routed when the route closes. Closing and
 # opening the route to read the estimate again stopped the sixth pass twice (GRT-0116 on the
@@ -14,6 +15,9 @@ proc refresh_clock_parasitics {} {
     detailed_placement
     if {$::clock_parasitics eq "placement"} {
         estimate_parasitics -placement
+    } elseif {$::clock_parasitics eq "signoff"} {
+        estimate_parasitics -placement
+        read_signoff_parasitics
     }
 }
 

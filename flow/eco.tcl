@@ -7,10 +7,15 @@ source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] clock_regions.tcl]
 source [file join [file dirname [info script]] ties.tcl]
 source [file join [file dirname [info script]] scan_hops.tcl]
+source [file join [file dirname [info script]] clock_sinks.tcl]
+source [file join [file dirname [info script]] tree_arrivals.tcl]
 
 # The last setup and hold misses are mended on the routed database, with extracted parasitics.
-# Only the cells that repair adds or resizes move, and only their nets are routed again.
+# Only the cells that repair adds or resizes move, and only their nets are routed again. The
+# Makefile runs it twice, the second round on the first's database with a new extraction; its
+# reports take the name of the database it writes (eco, eco2).
 read_db $::env(INPUT)
+set round [lindex [split [file tail $::env(OUTPUT)] .] 0]
 set block [ord::get_db_block]
 set_corner_rc
 # Clock nets keep the layers of the global route.
@@ -79,16 +84,28 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
-# REBUFFER CHAINS
-# They come out before the incremental route opens. Inside it, each removal joins the routes of
-# the buffer's two nets, and the router's routes rebuilt from detailed wires need not end at the
-# buffer's pins: the fifth pass's ECO stopped there with GRT-0703 after 607 removals. The nets
+# The incremental route opens only once every edit is made and placed: inside it, removing a
+# rebuffer chain joins the routes of the buffer's two nets, which need not end at its pins
+# (GRT-0703, fifth pass), and rebuffering crashed (getPinGridPositions, eighth pass). The nets
 # around removed chains change pins, so the rule below routes them again.
 remove_rebuffer_chains
-global_route -start_incremental
 
-# Tie nets across rows M1 and M2 get a tie cell on each side first (ties.tcl), and long scan
-# hops a buffer of their own (scan_hops.tcl).
+# Far clock sinks get a leaf buffer of their own (clock_sinks.tcl), tie nets across rows M1 and
+# M2 a tie cell on each side (ties.tcl), and long scan hops a buffer of their own (scan_hops.tcl).
+puts "clock buffers added for far registers: [buffer_far_clock_sinks 600]"
+# The trees were balanced at global route on its estimate; routed, the eighth pass's group means
+# stood 0.159 ns apart and its macro branch 1.237 ns early (bars 0.100 and 1.0 to 1.2). They are
+# balanced again here on sign-off's extraction by the same root padding.
+estimate_parasitics -placement
+read_signoff_parasitics
+set ::clock_parasitics signoff
+source [file join [file dirname [info script]] clock_balance.tcl]
+puts "tree arrivals, slow corner, before the ECO's balance"
+set arrivals [tree_arrivals]
+lassign [balance_clock_trees ${round}_] spread register_lag offset
+if {$spread > 0.1 || abs($register_lag) > 0.1 || $offset < 1.0 || $offset > 1.2} {
+    puts "clock trees outside their bars after the ECO's balance"
+}
 puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets [clock_regions]]"
 puts "scan hops over 300 um given a buffer: [isolate_scan_hops 300]"
 # New nets are not in sign-off's SPEF, so every net gets a placement estimate first and the
@@ -100,10 +117,11 @@ read_signoff_parasitics
 # test_mode's net is buffered too (electrical.tcl). The limits get a margin of 10 %, because
 # the ECO's own route lengthens some of the nets it repairs.
 repair_design_all -slew_margin 10 -cap_margin 10
-# Setup repair only sizes and swaps pins. With a SPEF read, rebuffering fails on every driver
-# (RSZ-0075), and with a global-route estimate it stops on routes rebuilt from the detailed
-# wires that miss a pin (RSZ-0074).
-repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_buffering
+# Setup repair may buffer: with a placement estimate under the SPEF and the incremental route
+# not yet open it does (on the eighth pass's ECO database: 346 buffers, -1.111 to -0.634 ns
+# estimated). With the SPEF alone rebuffering fails on every driver (RSZ-0075), and with a
+# global-route estimate it stops on routes rebuilt from the detailed wires (RSZ-0074).
+repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 repair_hold 0.03
 
 set locked {}
@@ -133,6 +151,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+global_route -start_incremental
 # A net that gained or lost pins without a new or moved cell on it, as when a rebuffer chain or
 # repair takes a buffer out and joins its two nets, would keep its old wires, so it is routed
 # again too.
@@ -160,16 +179,16 @@ global_route -end_incremental -allow_congestion
 
 # ROUTE AND FILL
 detailed_route \
-    -output_drc [file join $build eco_drc.rpt] \
+    -output_drc [file join $build ${round}_drc.rpt] \
     -verbose 1
-repair_routed_antennas [file join $build eco_antenna.rpt] [file join $build eco_drc.rpt]
+repair_routed_antennas [file join $build ${round}_antenna.rpt] [file join $build ${round}_drc.rpt]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 write_db $::env(OUTPUT)
 
 # The database is written ahead of this extraction, which rewrites its wires.
-read_routed_parasitics [file join $build eco_after]
+read_routed_parasitics [file join $build ${round}_after]
 puts "after the ECO"
 report_stage_timing
 puts "electrical misses after the ECO: [electrical_misses]"

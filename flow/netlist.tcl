@@ -16,6 +16,14 @@ proc driver_of {net} {
     return ""
 }
 
+# A name that no instance or net of the block has yet: base_N with the lowest free N, so that a
+# second ECO round names its new cells apart from the first round's.
+proc free_name {base} {
+    set block [ord::get_db_block]
+    for {set n 0} {[$block findInst ${base}_$n] ne "NULL" || [$block findNet ${base}_$n] ne "NULL"} {incr n} {}
+    return ${base}_$n
+}
+
 # The port at the root of a clock pin, through buffers, clock gates and multiplexers. Input A0
 # of a clock multiplexer is its functional clock and A1 its scan clock.
 proc clock_root {iterm side} {

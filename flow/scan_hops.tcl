@@ -2,7 +2,8 @@
 # Where a chain passes from one part of its group to the next, a register's output can run far
 # across the block to the next scan input and load a functional net with it. A scan input farther
 # than the given distance from its driver, on a net that also has functional loads, gets a buffer
-# of its own beside the driver.
+# of its own beside the driver. Antenna diodes are no loads here: the first ECO round puts them on
+# the hop nets it made.
 proc isolate_scan_hops {distance_um} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -15,7 +16,9 @@ proc isolate_scan_hops {distance_um} {
         }
         set net [$scan_in getNet]
         lassign [driver_of $net] kind driver
-        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        set loads [llength [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? $iterm : [continue]}
+        }]]
         if {$kind ne "pin" || $loads < 2 || [llength [$net getBTerms]]} {
             continue
         }
@@ -24,8 +27,8 @@ proc isolate_scan_hops {distance_um} {
         if {!$found || !$found_in || abs($x - $xi) + abs($y - $yi) <= $limit} {
             continue
         }
-        set buffer [odb::dbInst_create $block $master "scan_hop_buffer_$added"]
-        set hop [odb::dbNet_create $block "scan_hop_$added"]
+        set buffer [odb::dbInst_create $block $master [free_name scan_hop_buffer]]
+        set hop [odb::dbNet_create $block [free_name scan_hop]]
         $scan_in disconnect
         $scan_in connect $hop
         [$buffer findITerm A] connect $net

@@ -32,8 +32,8 @@ proc split_tie_nets {regions} {
         }
         set region [expr {[llength [dict get $by_region upper]] < [llength [dict get $by_region lower]] ? "upper" : "lower"}]
         set loads [dict get $by_region $region]
-        set tie [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
-        set tie_net [odb::dbNet_create $block "[$net getName]_$region"]
+        set tie [odb::dbInst_create $block [$inst getMaster] [free_name [$inst getName]_$region]]
+        set tie_net [odb::dbNet_create $block [free_name [$net getName]_$region]]
         [$tie findITerm [[$out getMTerm] getName]] connect $tie_net
         set sx 0
         set sy 0
