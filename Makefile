@@ -84,6 +84,9 @@ ECO_FILES := flow/eco.tcl flow/ties.tcl flow/scan_hops.tcl flow/clock_sinks.tcl 
 
 # ECO is the number of ECO rounds before the finish, 0 to 3; 0 takes the routed database itself.
 ECO ?= 2
+ifeq ($(filter $(ECO),0 1 2 3),)
+$(error ECO must be 0, 1, 2 or 3)
+endif
 ECO_CHAIN := detail_route eco eco2 eco3
 FINISH_INPUT := $(BUILD)/$(word $(words x $(wordlist 1,$(ECO),x x x)),$(ECO_CHAIN)).odb
 

@@ -1,7 +1,7 @@
 # CLOCK BALANCE
 # Padding of the tree roots and of late clock gates, shared by the clock stage (placement
 # parasitics), global route (global-route parasitics) and the ECO (sign-off's extraction, with a
-# placement estimate for new nets). The caller sets ::clock_parasitics to placement,
+# placement estimate for new nets, and only new and resized cells legalized). The caller sets ::clock_parasitics to placement,
 # global_routing or signoff. At global route the caller has opened an incremental route and
 # keeps it open: the resizer's insert_buffer keeps the routed estimate, and the padding's own
 # nets, short ones beside the multiplexers, are routed when the route closes. Closing and
@@ -12,12 +12,15 @@ if {![info exists ::clock_parasitics]} {
     set ::clock_parasitics placement
 }
 proc refresh_clock_parasitics {} {
+    if {$::clock_parasitics eq "signoff"} {
+        legalize_edits
+        estimate_parasitics -placement
+        read_signoff_parasitics
+        return
+    }
     detailed_placement
     if {$::clock_parasitics eq "placement"} {
         estimate_parasitics -placement
-    } elseif {$::clock_parasitics eq "signoff"} {
-        estimate_parasitics -placement
-        read_signoff_parasitics
     }
 }
 

@@ -2,9 +2,10 @@
 # The tree builder can leave a few registers on a leaf far from its buffer: in the eighth pass
 # five u_table_unit.axial_hits registers hung 1,150 um from theirs, at 212.6 ps of clock slew at
 # typical and 0.515 ns ahead of their clock's mean at slow. Registers farther than the given
-# distance from the buffer that drives their clock pin are gathered into clusters of that
-# diameter, and each cluster gets a clock buffer of its own at its centre, fed from the leaf.
-proc buffer_far_clock_sinks {distance_um} {
+# distance from the buffer that drives their clock pin are gathered by region into clusters of
+# that diameter and at most the fanout limit of 8, and each cluster gets a clock buffer of its
+# own at its centre, fed from the leaf.
+proc buffer_far_clock_sinks {regions distance_um} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_8]
     set limit [ord::microns_to_dbu $distance_um]
@@ -31,10 +32,11 @@ proc buffer_far_clock_sinks {distance_um} {
             if {!$found_in || abs($x - $xi) + abs($y - $yi) <= $limit} {
                 continue
             }
+            set region [region_at $regions $xi $yi]
             set joined 0
             for {set i 0} {$i < [llength $clusters]} {incr i} {
                 lassign [lindex $clusters $i 0] first xf yf
-                if {abs($xf - $xi) + abs($yf - $yi) <= $limit / 2} {
+                if {[region_at $regions $xf $yf] eq $region && abs($xf - $xi) + abs($yf - $yi) <= $limit / 2} {
                     lset clusters $i end+1 [list $iterm $xi $yi]
                     set joined 1
                     break
@@ -44,7 +46,7 @@ proc buffer_far_clock_sinks {distance_um} {
                 lappend clusters [list [list $iterm $xi $yi]]
             }
         }
-        foreach cluster $clusters {
+        foreach cluster [concat {*}[lmap cluster $clusters {split_loads $cluster 8}]] {
             set buffer [odb::dbInst_create $block $master [free_name clock_far_buffer]]
             set far [odb::dbNet_create $block [free_name clock_far]]
             $far setSigType CLOCK

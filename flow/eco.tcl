@@ -12,8 +12,8 @@ source [file join [file dirname [info script]] tree_arrivals.tcl]
 
 # The last setup and hold misses are mended on the routed database, with extracted parasitics.
 # Only the cells that repair adds or resizes move, and only their nets are routed again. The
-# Makefile runs it twice, the second round on the first's database with a new extraction; its
-# reports take the name of the database it writes (eco, eco2).
+# Makefile runs it in rounds, each on the database of the one before with a new extraction; its
+# reports take the name of the database it writes (eco, eco2, eco3).
 read_db $::env(INPUT)
 set round [lindex [split [file tail $::env(OUTPUT)] .] 0]
 set block [ord::get_db_block]
@@ -84,15 +84,39 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
+# Cells that repair leaves alone are locked while the new and resized ones are legalized.
+proc legalize_edits {} {
+    global block before
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # The incremental route opens only once every edit is made and placed: inside it, removing a
 # rebuffer chain joins the routes of the buffer's two nets, which need not end at its pins
 # (GRT-0703, fifth pass), and rebuffering crashed (getPinGridPositions, eighth pass). The nets
-# around removed chains change pins, so the rule below routes them again.
-remove_rebuffer_chains
+# around removed chains change pins, so the rule below routes them again. Later rounds keep the
+# chains, which are then the first round's own repair.
+if {$round eq "eco"} {
+    remove_rebuffer_chains
+}
 
 # Far clock sinks get a leaf buffer of their own (clock_sinks.tcl), tie nets across rows M1 and
 # M2 a tie cell on each side (ties.tcl), and long scan hops a buffer of their own (scan_hops.tcl).
-puts "clock buffers added for far registers: [buffer_far_clock_sinks 600]"
+set regions [clock_regions]
+puts "clock buffers added for far registers: [buffer_far_clock_sinks $regions 600]"
+check_clock_regions $regions
+check_clock_pins
 # The trees were balanced at global route on its estimate; routed, the eighth pass's group means
 # stood 0.159 ns apart and its macro branch 1.237 ns early (bars 0.100 and 1.0 to 1.2). They are
 # balanced again here on sign-off's extraction by the same root padding.
@@ -106,7 +130,7 @@ lassign [balance_clock_trees ${round}_] spread register_lag offset
 if {$spread > 0.1 || abs($register_lag) > 0.1 || $offset < 1.0 || $offset > 1.2} {
     puts "clock trees outside their bars after the ECO's balance"
 }
-puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets [clock_regions]]"
+puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets $regions]"
 puts "scan hops over 300 um given a buffer: [isolate_scan_hops 300]"
 # New nets are not in sign-off's SPEF, so every net gets a placement estimate first and the
 # SPEF is read over it again.
@@ -124,19 +148,7 @@ repair_design_all -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 repair_hold 0.03
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_edits
 
 set touched [dict create]
 foreach inst [$block getInsts] {
