@@ -469,3 +469,33 @@ In the eighth pass (``runs/eighth-pass.rst``):
     database with them (scratch run on the seventh pass's scan database).
   - The 600 um bound is not derived in the plan. It matches the width of the gates whose
     subtrees had three levels in the seventh pass.
+
+ECO clock edits
+---------------
+
+From commit c9846a2 the ECO gives far clock sinks a leaf buffer of their own, balances the
+group, register and macro trees again at their roots on sign-off's extraction, and buffers for
+setup. The change was read in a separate review session that had no part in writing it,
+against the requirements, the architecture notes and this review, before its first round on
+the eighth pass. What that reading raised, and where it stands:
+
+* Root padding after routing moves the register domain against group 3 (F4) and the groups
+  against each other, and the ECO repairs hold in the functional constraints only. In the trial
+  on the eighth pass's ECO database, group 3 took 0.080 ns and the register domain 0.108 ns of
+  padding. The shift and capture paths between the register domain and the core had 0.12 to
+  0.16 ns of hold at fast before the round (sign-off of run8), more than the padding moves
+  them, and the paths between groups are timed alike in func. Sign-off's hold in shift and
+  capture judges the round; the ECO does not repair those modes itself.
+* The far-sink clusters had no fanout cap and no region test (commit 955c4cd: clustered by
+  region and split at 8, with the region and clock-pin checks run after them).
+* Each padding step legalized the whole routed design (commit 955c4cd: only new and resized
+  cells move, as in the repair's legalization).
+* A later round removed the rebuffer chains that the first round's setup repair builds (commit
+  955c4cd: chains come out in the first round only).
+* Sign-off's SPEF, read over the placement estimate, keeps the old RC of nets that the edits
+  changed (168 STA-1651 warnings in the trial), so the repairs see those nets with their old
+  wires until the next round's extraction. Open.
+* The buffer is fed from the leaf that served the far registers, and their arrival is not
+  printed against the port-skew bar; sign-off's clocks check judges it. A scan hop buffer moves
+  the scan input only, and a diode that routing placed beside it stays on the functional net.
+  Both open.

@@ -186,7 +186,30 @@ dict for {name net} $touched {
         $iterm connect $net
     }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+# The incremental route knows only the nets that stood when it opened, and left the 310 nets of
+# the eighth pass's second round unrouted. Each net made before it opened is made again inside
+# it, under the same name and on the same pins.
+set renewed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] || [$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    $net rename ${name}_stale
+    set fresh [odb::dbNet_create $block $name]
+    $fresh setSigType $type
+    foreach term [concat $iterms $bterms] {
+        $term disconnect
+        $term connect $fresh
+    }
+    odb::dbNet_destroy $net
+    incr renewed
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again, $renewed of them new"
 global_route -end_incremental -allow_congestion
 
 # ROUTE AND FILL
