@@ -67,6 +67,35 @@ if {$worst >= 0.0 && [tcl::mathop::+ {*}[dict values $misses]] == 0} {
     exit
 }
 
+# DETOURED NETS
+# A net on a failing path whose routed capacitance is over three times what its box would give
+# (0.6 fF per um, against a median of 0.21 on the failing paths of the eighth pass, plus 20 fF)
+# is routed again. Its second round's worst path ran 1.71 ns through _123349_, 146 fF for a box
+# of 94 um, laid round the east end of row M2; repair cannot mend a two-pin net by sizing.
+proc detoured_nets {} {
+    set scene [lindex [get_scenes slow] 0]
+    set found [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            if {[catch {get_nets -of_objects $pin} net] || $net eq ""} {
+                continue
+            }
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [dict exists $found [$db_net getName]]} {
+                continue
+            }
+            set box [$db_net getTermBBox]
+            set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+            if {[$net wire_capacitance $scene max] * 1e15 > 0.6 * $span + 20.0} {
+                dict set found [$db_net getName] 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+set detoured [detoured_nets]
+puts "nets on failing paths routed again for their detours: [llength $detoured]"
+
 # REPAIR
 # Cells that repair leaves alone are locked while the new and resized ones are legalized, and
 # every net on a moved, resized or new cell loses its wires so that the router takes it again.
@@ -170,6 +199,12 @@ global_route -start_incremental
 dict for {name pins} $pins_before {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![dict exists $touched $name] && [net_pins $net] ne $pins} {
+        dict set touched $name $net
+    }
+}
+foreach name $detoured {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
         dict set touched $name $net
     }
 }
