@@ -134,11 +134,8 @@ proc legalize_edits {} {
 # The incremental route opens only once every edit is made and placed: inside it, removing a
 # rebuffer chain joins the routes of the buffer's two nets, which need not end at its pins
 # (GRT-0703, fifth pass), and rebuffering crashed (getPinGridPositions, eighth pass). The nets
-# around removed chains change pins, so the rule below routes them again. Later rounds keep the
-# chains, which are then the first round's own repair.
-if {$round eq "eco"} {
-    remove_rebuffer_chains
-}
+# around removed chains change pins, so the rule below routes them again.
+remove_rebuffer_chains
 
 # Far clock sinks get a leaf buffer of their own (clock_sinks.tcl), tie nets across rows M1 and
 # M2 a tie cell on each side (ties.tcl), and long scan hops a buffer of their own (scan_hops.tcl).
@@ -175,6 +172,11 @@ repair_design_all -slew_margin 10 -cap_margin 10
 # estimated). With the SPEF alone rebuffering fails on every driver (RSZ-0075), and with a
 # global-route estimate it stops on routes rebuilt from the detailed wires (RSZ-0074).
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
+# Buffering can string one-load rebuffer cells along a path: 25 on u_line_fit.ss_ssz[1] to
+# nb_raw[12] in the eighth pass's third round, which then read -3.255 ns. As after placement,
+# the chains come out and their paths are mended by sizing.
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_buffering
 repair_hold 0.03
 
 legalize_edits
@@ -244,7 +246,7 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
     incr renewed
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again, $renewed of them new"
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again, $renewed nets made again inside the route"
 global_route -end_incremental -allow_congestion
 
 # ROUTE AND FILL
