@@ -490,8 +490,11 @@ the eighth pass. What that reading raised, and where it stands:
   region and split at 8, with the region and clock-pin checks run after them).
 * Each padding step legalized the whole routed design (commit 955c4cd: only new and resized
   cells move, as in the repair's legalization).
-* A later round removed the rebuffer chains that the first round's setup repair builds (commit
-  955c4cd: chains come out in the first round only).
+* A later round removed the rebuffer chains that the first round's setup repair builds. Commit
+  955c4cd kept them after the first round, and the third round on the eighth pass then strung
+  25 rebuffer cells on one path (-3.255 ns). From commit 751e25d every round removes the chains
+  before and after its buffering repair and mends their paths by sizing, as the repair after
+  placement does, so no round leaves chains for the next.
 * Sign-off's SPEF, read over the placement estimate, keeps the old RC of nets that the edits
   changed (168 STA-1651 warnings in the trial), so the repairs see those nets with their old
   wires until the next round's extraction. Open.

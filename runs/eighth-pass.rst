@@ -198,6 +198,41 @@ that ``make`` did not rebuild the stages), 2 threads:
 Not run on this pass: drc, coverage and mutants (the CI dry run of commit 8f021af ran the last
 two and passed), the hand-off views, and a second ECO round.
 
+ECO rounds two to four
+----------------------
+
+The second and later rounds ran on the eighth pass by hand, each with ``flow/eco.tcl`` of the
+commit named below from a copy of the flow, on sign-off's extraction of the round before
+(``signoff run --only parasitics -D stage=...``), then the finish and the GDS with the
+Makefile's commands. The record of run8 above was wrong on one point: the five
+``u_table_unit.axial_hits`` registers behind the port skew and clock slew hang on
+``clknet_2_1__leaf_clock_tap_group2_upper``, 1,150 um from its buffer, and not on group 0's east
+leaf.
+
+Round two (flow of commit 955c4cd) gave the five registers a buffer of their own, balanced the
+trees again on the extraction and buffered for setup outside the incremental route::
+
+    clock net clknet_2_1__leaf_clock_tap_group2_upper: 5 registers get clock_far_buffer_0
+    group means within 73 ps, register domain 0.048 ns behind group 3, macro branch offset 1.142 ns
+    ECO: 310 cells added, 625 nets to route again
+    corner slow: setup WNS -0.639 ns, TNS -15.53 ns, hold WNS 0.217 ns
+    corner fast: setup WNS 2.065 ns, TNS 0.00 ns, hold WNS -0.057 ns
+
+Sign-off's extraction of that database then failed: 310 nets had no parasitics. Every net made
+before the incremental route opened (the setup buffers' nets) was unknown to the route and got
+neither guide nor wire. From commit 76d30db the ECO makes each such net again inside the route,
+under the same name and pins; a trial on this database gave all 310 nets guides. A scratch run
+that routed them on their own stopped in its antenna repair (``DPL-0036``, fillers left in
+place) and was dropped.
+
+Round three (commit e7a0b7e) ran on the database of round two, with the SPEF that lacked those
+nets (the ECO estimates what the SPEF lacks). It made 612 nets again inside the route, routed
+one detoured net again (``_123349_``), added 302 cells and routed with 0 violations, but read
+-3.255 ns after the round: setup repair had strung 25 one-load ``rebuffer`` cells on
+``u_line_fit.ss_ssz[1]`` to ``nb_raw[12]``, since commit 955c4cd took chain removal out of the
+later rounds. Commit 751e25d removes the chains in every round, before and after the buffering
+repair, with a sizing repair after them, as the repair stage does. Round four runs with it.
+
 Next
 ----
 
