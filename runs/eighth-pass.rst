@@ -231,16 +231,89 @@ one detoured net again (``_123349_``), added 302 cells and routed with 0 violati
 -3.255 ns after the round: setup repair had strung 25 one-load ``rebuffer`` cells on
 ``u_line_fit.ss_ssz[1]`` to ``nb_raw[12]``, since commit 955c4cd took chain removal out of the
 later rounds. Commit 751e25d removes the chains in every round, before and after the buffering
-repair, with a sizing repair after them, as the repair stage does. Round four runs with it.
+repair, with a sizing repair after them, as the repair stage does.
+
+Round four (commit 751e25d, 11 threads, about 35 minutes after its 12-minute extraction) took
+the 521 chain cells of rounds two and three out, buffered for setup again and took 183 new
+chain cells out of that::
+
+    before the ECO
+    corner slow: setup WNS -3.255 ns, TNS -42.63 ns, hold WNS 0.216 ns
+    corner fast: setup WNS 2.057 ns, TNS 0.00 ns, hold WNS 0.016 ns
+    group means within 66 ps, register domain 0.034 ns behind group 3, macro branch offset 1.130 ns
+    ECO: -494 cells added, 168 nets to route again, 29 nets made again inside the route
+    antenna round 1: 0 nets over the ratio
+    after the ECO
+    corner slow: setup WNS -0.766 ns, TNS -15.88 ns, hold WNS 0.215 ns
+    corner fast: setup WNS 2.057 ns, TNS 0.00 ns, hold WNS 0.016 ns
+
+Its worst path still runs through ``_123349_``, which rounds three and four routed again to the
+same detour (0.15 pF, 1.72 ns on an o21ai_1 that has no larger size). The route takes it round
+a crowded corner below the east end of row M2, where the pins of ``u_lr2`` meet the lower
+channel, so it needs room there before routing, or its two cells placed on one side of that
+band.
+
+Sign-off after round four
+-------------------------
+
+``signoff run --only`` with every check but drc, coverage, mutants and frozen, 8 jobs, about
+36 minutes, ``--record`` (``build/signoff/run8_eco4``)::
+
+    SIGNOFF PARTIAL aquifer_tf (not signed off): 23 passed; open: slack, clocks, electrical; not applicable: record; not run: coverage, mutants, frozen, drc, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - One ECO round (run8)
+     - Four rounds (run8_eco4)
+   * - setup, func and mbist, slow
+     - -1.111 ns, 69 endpoints, TNS -27.23
+     - -0.766 ns, 46 endpoints, TNS -15.88
+   * - hold, worst
+     - +0.012 ns (fast, func)
+     - +0.031 ns (fast, capture); +0.033 ns (fast, func and shift)
+   * - port skew, core_clk, slow
+     - 0.515 ns, 2 registers (``u_table_unit.axial_hits``, early)
+     - 0.577 ns, 1 register (``u_circle_solver.kappa[2]``, late)
+   * - clock-pin slew, typical
+     - 212.6 ps, 5 pins
+     - met
+   * - slew and capacitance misses, slow
+     - 18 and 22
+     - 9 and 20
+   * - utilization, cell area
+     - 53.67 %, 1,392,508 um2
+     - 53.71 %, 1,394,029 um2
+   * - IR drop, power (functional load)
+     - 0.320 %, 82.2 mW
+     - 0.320 %, 82.3 mW
+
+The electrical misses left are macro data and BIST mask pins of ``u_lr2`` and ``u_drift1``
+(``A_DIN[13]`` 0.866 ns against 0.595 at slow; ``A_BIST_BM[11]`` 0.411 ns against 0.38 at fast)
+and placement buffers and gates on long routed nets (``place33263/X`` 702 fF against 600). The
+one port register over its bar is ``u_circle_solver.kappa[2]``, 0.577 ns behind the mean of
+core_clk at slow, 0.268 ns early at fast before these rounds.
+
+The own checks on the final database and netlist (``make -k checks``, ``CHECK_DB`` by its full
+path) pass but for the clock trees. There the group means now stand 67 ps apart, the register
+domain 0.034 ns ahead of group 3 and the macro branch 1.134 ns early, all within their bars;
+what fails is the detour of ``clknet_1_1__leaf_clock_tap_group0_east`` (3.29 times its box) and
+the lower gap crossings (up to 7.21, C1). Scan shift, MBIST, reset, utilization 53.71 %, hold
+share 2.93 %, scan targets and IR of shift (0.141 / 0.144 %) and MBIST (0.417 / 0.477 %) pass.
+drc on the eighth pass's first-round GDS passed (3 of 3, 5,234 s at 4 jobs,
+``build/signoff/run8_drc``); on the GDS of round four it was still running at this record's
+commit.
 
 Next
 ----
 
+* The whole ``make signoff`` with two ECO rounds needs about eight hours from an empty folder
+  at this pass's stage times, drc included, which is more than a session. The stages to
+  detailed routing can be reused from ``build/aquifer_tf`` when their inputs are unchanged.
+* Give ``_123349_`` and its like room before routing (the corner below the east end of row M2),
+  or keep such two-pin nets on one side of that band in placement.
 * Buffer the long distribution nets from the register core to the SRAM wrappers before
-  routing, and give the reciprocal multiplier's carry-propagate stage more time (a third
-  pipeline stage or a faster adder), since the ECO cannot buffer.
-* Mend the east leaf of group 0 (port skew and clock slew) by a clock ECO on the routed
-  database, or keep the east region's sinks on one leaf.
-* A second ECO round for the electrical misses, with the ECO's new nets estimated nearer to
-  their routes.
+  routing, since the ECO's buffering adds chains that must come out again.
+* A second reroute of detoured clock leaves, and the lower gap crossings (C1).
 * Isolate long scan hops at stitching, where they are made, rather than in the ECO.

@@ -168,3 +168,13 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; 0 antenna nets
      - 1,392,508
      - eighth-pass
+   * - eighth-pass ECO rounds two to four
+     - 531b371
+     - three more ECO rounds by hand on run8 (far clock buffer, tree balance on the extraction, setup buffering, chains removed) and GDS; sign-off without drc, coverage, mutants and frozen (run8_eco4)
+     - -0.639 after round two (its 310 new nets unrouted); -3.255 after round three (a rebuffer chain); -0.766 after round four (signoff)
+     - -15.88 after round four
+     - +0.031 (fast, capture, signoff)
+     - 
+     - 0 router violations; 0 antenna nets
+     - 1,394,029
+     - eighth-pass
