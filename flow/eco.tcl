@@ -113,7 +113,6 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
-# Cells that repair leaves alone are locked while the new and resized ones are legalized.
 proc legalize_edits {} {
     global block before
     set locked {}
@@ -137,8 +136,7 @@ proc legalize_edits {} {
 # around removed chains change pins, so the rule below routes them again.
 remove_rebuffer_chains
 
-# Far clock sinks get a leaf buffer of their own (clock_sinks.tcl), tie nets across rows M1 and
-# M2 a tie cell on each side (ties.tcl), and long scan hops a buffer of their own (scan_hops.tcl).
+# CLOCK EDITS
 set regions [clock_regions]
 puts "clock buffers added for far registers: [buffer_far_clock_sinks $regions 600]"
 check_clock_regions $regions
@@ -156,6 +154,8 @@ lassign [balance_clock_trees ${round}_] spread register_lag offset
 if {$spread > 0.1 || abs($register_lag) > 0.1 || $offset < 1.0 || $offset > 1.2} {
     puts "clock trees outside their bars after the ECO's balance"
 }
+
+# TIES AND SCAN HOPS
 puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets $regions]"
 puts "scan hops over 300 um given a buffer: [isolate_scan_hops 300]"
 # New nets are not in sign-off's SPEF, so every net gets a placement estimate first and the
