@@ -293,7 +293,9 @@ The electrical misses left are macro data and BIST mask pins of ``u_lr2`` and ``
 (``A_DIN[13]`` 0.866 ns against 0.595 at slow; ``A_BIST_BM[11]`` 0.411 ns against 0.38 at fast)
 and placement buffers and gates on long routed nets (``place33263/X`` 702 fF against 600). The
 one port register over its bar is ``u_circle_solver.kappa[2]``, 0.577 ns behind the mean of
-core_clk at slow, 0.268 ns early at fast before these rounds.
+core_clk at slow. It hangs under group 3's lower trunk, whose gap crossing runs round the open
+core (C1, 0.74 ns on one trunk wire at slow), and group 3's root took 0.15 ns of padding in
+round two, read from a scratch timing report of the final database with sign-off's SPEF.
 
 The own checks on the final database and netlist (``make -k checks``, ``CHECK_DB`` by its full
 path) pass but for the clock trees. There the group means now stand 67 ps apart, the register

@@ -32,7 +32,7 @@ passed). `runs/runs.rst` lists the runs.
 | Cells | about 31,000 (FIT_WIDTH 14 to 18); planned 72,000 since the trial synthesis | 72,037 logic cells (sign-off size passes) | eighth-pass, `signoff --only size` |
 | Outline | 1.6:1, 53 % utilization; die area 4.50 to 4.60 mm2 | frozen: 2714.88 x 1693.44 um die (1.603, 4.598 mm2), core 2616.00 x 1595.16 um; 49 % placed, 53.71 % routed after the ECO rounds | eighth-pass, `scripts/check_layout.tcl` |
 | Scan | 32 chains within 5 %, groups of 8 chains, none over 30 %; a synchronizer's first stage outside the chains, feeding its second stage alone | pass: chains within 1.79 %, groups 24.8 / 25.1 / 25.2 / 24.9 %, the four synchronizers clean | eighth-pass, `scripts/check_scan.py` |
-| Port registers | sign-off clocks: within 0.5 ns of the clock's mean | 0.577 ns at slow on `u_circle_solver.kappa[2]` (1 of 390 port registers, late; not yet traced), met at typical and fast; the `u_table_unit.axial_hits` registers (0.515 ns after one round) have a clock buffer of their own | eighth-pass, `signoff --only` (run8_eco4) |
+| Port registers | sign-off clocks: within 0.5 ns of the clock's mean | 0.577 ns at slow on `u_circle_solver.kappa[2]` (1 of 390 port registers, late, under group 3's detoured lower trunk (C1) and the ECO's root padding of group 3), met at typical and fast; the `u_table_unit.axial_hits` registers (0.515 ns after one round) have a clock buffer of their own | eighth-pass, `signoff --only` (run8_eco4) |
 | Clock-pin slew | at most 150 ps at typical | met (212.6 ps on 5 pins after one round, mended by the far-sink buffer) | eighth-pass, `signoff --only` (run8_eco4) |
 | Group trees | means within 100 ps at the slow corner | 67 ps routed after the ECO's balance (159 ps after one round) | eighth-pass, `scripts/check_layout.tcl` |
 | Tree detours | no tree net but a trunk across rows M1 and M2; trunks at most 1.5 times their box | none across; the lower gap crossings up to 7.21 times their box, round the open core east of row M1 (C1); worst other tree net 3.29 times its box (`clknet_1_1__leaf_clock_tap_group0_east`, at most 2.0) | eighth-pass, `scripts/check_layout.tcl` |
@@ -72,8 +72,10 @@ Open (each failing item stands in `signoff/pending`):
   before routing.
 * Electrical: 9 slew and 20 capacitance pins at slow, mostly macro pins of `u_lr2` and
   placement buffers on long routed nets, and 6 BIST mask pins at fast just over their limit.
-* Clocks: port skew 0.577 ns at slow on one register (`u_circle_solver.kappa[2]`), not yet
-  traced. The axial_hits registers and the clock-pin slew are mended.
+* Clocks: port skew 0.577 ns at slow on one register (`u_circle_solver.kappa[2]`), late under
+  group 3's lower trunk, whose gap crossing routes round the open core (C1, 0.74 ns on one
+  wire), after the ECO padded group 3's root. The axial_hits registers and the clock-pin slew
+  are mended.
 * Own clock-tree check: the lower gap crossings up to 7.21 times their box (C1) and one leaf of
   group 0's east subtree at 3.29. Group means, macro branch and register tree pass now. C5 and
   C7 are open.
