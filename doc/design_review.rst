@@ -502,3 +502,8 @@ the eighth pass. What that reading raised, and where it stands:
   printed against the port-skew bar; sign-off's clocks check judges it. A scan hop buffer moves
   the scan input only, and a diode that routing placed beside it stays on the functional net.
   Both open.
+* After the fourth round, sign-off's port skew failed on ``u_circle_solver.kappa[2]`` (0.577 ns
+  late at slow). Root padding moves a whole group, and group 3's lower subtree already stood
+  late behind its detoured gap crossing (C1), so padding group 3 to the other group means
+  pushed that port register past its bar. The balance weighs group means only, not port
+  registers. Open.
