@@ -303,9 +303,9 @@ domain 0.034 ns ahead of group 3 and the macro branch 1.134 ns early, all within
 what fails is the detour of ``clknet_1_1__leaf_clock_tap_group0_east`` (3.29 times its box) and
 the lower gap crossings (up to 7.21, C1). Scan shift, MBIST, reset, utilization 53.71 %, hold
 share 2.93 %, scan targets and IR of shift (0.141 / 0.144 %) and MBIST (0.417 / 0.477 %) pass.
-drc on the eighth pass's first-round GDS passed (3 of 3, 5,234 s at 4 jobs,
-``build/signoff/run8_drc``); on the GDS of round four it was still running at this record's
-commit.
+drc passed on the final GDS after round four (3 of 3, 6,326 s at 3 jobs,
+``build/signoff/run8_eco4_drc``) and on the GDS after round one (5,234 s at 4 jobs,
+``build/signoff/run8_drc``).
 
 Next
 ----

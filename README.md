@@ -18,8 +18,8 @@ routing, the first ECO round on the flow of commit 0f0e0de and three more rounds
 flows of commits 955c4cd, e7a0b7e and 751e25d, then finish and GDS; build folder `build/run8`,
 started empty), and from `signoff run --only` on it with every check but drc, coverage, mutants
 and frozen (`build/signoff/run8_eco4`), whose verdict is given under Status. Coverage and mutants
-come from the CI dry run of commit 8f021af (`.ci/run` on a clean clone with an empty HOME,
-passed). `runs/runs.rst` lists the runs.
+come from the CI dry run of commit 26d89a7 (`.ci/run` on a clean clone with an empty HOME,
+passed in about 39 minutes on a loaded machine). `runs/runs.rst` lists the runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -43,10 +43,10 @@ passed). `runs/runs.rst` lists the runs.
 | Global route | no overflow | 3 overflows at the end (1 in the seventh pass), handed to the detailed router | eighth-pass |
 | Detailed route, antennas | no violation | 0 violations; 50, 11 and 1 antenna nets in three repair rounds, 0 after the ECO's; `signoff` antenna and routing pass (1 of 1, 6 of 6) | eighth-pass, `signoff --only` (run8_eco4) |
 | LVS | `signoff` lvs | pass (12 of 12) | eighth-pass, `signoff --only` (run8_eco4) |
-| DRC | `signoff` drc | pass (3 of 3) on the GDS after the first ECO round (5,234 s, `build/signoff/run8_drc`); on the GDS after round four still running at this commit | eighth-pass |
+| DRC | `signoff` drc | pass (3 of 3) on the final GDS after four ECO rounds (6,326 s at 3 jobs, `build/signoff/run8_eco4_drc`) and on the GDS after the first round (5,234 s at 4 jobs, `build/signoff/run8_drc`); the SRAMs are the kit's black boxes, density not checked | eighth-pass |
 | Testbench | all runs pass on RTL | 14 of 14 `signoff` bench items | eighth-pass, `signoff --only` (run8_eco4) |
-| Coverage | 90 % of lines and branches | 99.71 % lines, 98.80 % branches | CI dry run of commit 8f021af |
-| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | CI dry run of commit 8f021af |
+| Coverage | 90 % of lines and branches | 99.71 % lines, 98.80 % branches | CI dry run of commit 26d89a7 |
+| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | CI dry run of commit 26d89a7 |
 | Static IR drop | 1.6 % at the load per rail | `signoff` ir pass (2 of 2), 0.320 % (3.84 mV) on the functional load of 82.3 mW; shift 0.141 % VDD / 0.144 % VSS (47.1 mW), MBIST 0.417 % VDD / 0.477 % VSS (150.7 mW) | eighth-pass, `scripts/ir_modes.tcl`, `signoff --only` (run8_eco4) |
 | Electrical | `signoff` electrical | 9 pins over the slew limit and 20 over the capacitance limit at slow (worst `u_lr2` `A_DIN[13]` 0.866 ns against 0.595, `place33263/X` 702 fF against 600); 1 slew and 4 capacitance pins at typical; 6 BIST mask pins of `u_drift1` at fast (0.411 ns against 0.38) | eighth-pass, `signoff --only` (run8_eco4) |
 
@@ -82,7 +82,7 @@ Open (each failing item stands in `signoff/pending`):
 * Global routing ends with 3 overflows, which the detailed router clears.
 * The rounds after the first ran by hand with copies of the flow, and the whole `make signoff`
   from a clean checkout has not been made: with two ECO rounds it takes about eight hours from
-  an empty folder. drc of the final GDS was still running at this commit.
+  an empty folder. drc passes on the final GDS, in a run of its own.
 * The cell count is more than twice the requirements' estimate; the two solvers take most of
   it (`runs/trial-synthesis.rst`).
 
