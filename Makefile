@@ -80,7 +80,7 @@ $(BUILD)/global_route.stamp: $(BUILD)/hold_capture.odb FORCE
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl flow/antennas.tcl flow/report.tcl flow/trunk_report.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc)
 
-ECO_FILES := flow/eco.tcl flow/ties.tcl flow/scan_hops.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/clock_regions.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc
+ECO_FILES := flow/eco.tcl flow/eco_mend.tcl flow/ties.tcl flow/scan_hops.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/clock_regions.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc
 
 # ECO is the number of ECO rounds before the finish, 0 to 3; 0 takes the routed database itself.
 ECO ?= 2

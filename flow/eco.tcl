@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] ties.tcl]
 source [file join [file dirname [info script]] scan_hops.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 source [file join [file dirname [info script]] tree_arrivals.tcl]
+source [file join [file dirname [info script]] eco_mend.tcl]
 
 # The last setup and hold misses are mended on the routed database, with extracted parasitics.
 # Only the cells that repair adds or resizes move, and only their nets are routed again. The
@@ -70,8 +71,9 @@ if {$worst >= 0.0 && [tcl::mathop::+ {*}[dict values $misses]] == 0} {
 # DETOURED NETS
 # A net on a failing path whose routed capacitance is over three times what its box would give
 # (0.6 fF per um, against a median of 0.21 on the failing paths of the eighth pass, plus 20 fF)
-# is routed again. Its second round's worst path ran 1.71 ns through _123349_, 146 fF for a box
-# of 94 um, laid round the east end of row M2; repair cannot mend a two-pin net by sizing.
+# is routed again, and its driver is mended (mend_detours). The eighth pass's second round's
+# worst path ran 1.71 ns through _123349_, 146 fF for a box of 94 um, laid round the east end of
+# row M2, and two more rounds routed it the same way; repair cannot mend a two-pin net by sizing.
 proc detoured_nets {} {
     set scene [lindex [get_scenes slow] 0]
     set found [dict create]
@@ -95,6 +97,8 @@ proc detoured_nets {} {
 }
 set detoured [detoured_nets]
 puts "nets on failing paths routed again for their detours: [llength $detoured]"
+set weak [lmap name [weak_driver_nets 20] {expr {$name in $detoured ? [continue] : $name}}]
+puts "weak drivers of routed wire on failing paths: [llength $weak]"
 
 # REPAIR
 # Cells that repair leaves alone are locked while the new and resized ones are legalized, and
@@ -148,11 +152,25 @@ estimate_parasitics -placement
 read_signoff_parasitics
 set ::clock_parasitics signoff
 source [file join [file dirname [info script]] clock_balance.tcl]
+# The trunks of each group are levelled first (eco_mend.tcl), then the group roots.
+lassign [level_trunks 0.1 ${round}_] removed added
+puts "trunk padding cells taken out: $removed, added: $added"
+if {$removed + $added} {
+    refresh_clock_parasitics
+}
 puts "tree arrivals, slow corner, before the ECO's balance"
 set arrivals [tree_arrivals]
 lassign [balance_clock_trees ${round}_] spread register_lag offset
 if {$spread > 0.1 || abs($register_lag) > 0.1 || $offset < 1.0 || $offset > 1.2} {
     puts "clock trees outside their bars after the ECO's balance"
+}
+# Port registers next, against their clock's mean as sign-off takes it (0.5 ns with macros).
+# In the eighth pass's fourth round u_circle_solver.kappa[2] stood 0.577 ns late, at the end of
+# group 3's lower trunk.
+lassign [mend_port_registers core_clk 0.5 0.1 ${round}_] moved padded left
+puts "port registers fed earlier: $moved, padded: $padded, left: $left"
+if {$moved + $padded} {
+    refresh_clock_parasitics
 }
 
 # TIES AND SCAN HOPS
@@ -160,6 +178,13 @@ puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets $regio
 puts "scan hops over 300 um given a buffer: [isolate_scan_hops 300]"
 # New nets are not in sign-off's SPEF, so every net gets a placement estimate first and the
 # SPEF is read over it again.
+estimate_parasitics -placement
+read_signoff_parasitics
+# The drivers of slew and capacitance misses on the extraction, and of the detoured nets, are
+# mended first (eco_mend.tcl); repair_design then takes what its estimate shows.
+puts "electrical misses left on the extraction after the mends: [mend_electrical_misses 2]"
+mend_nets $detoured 1 "detoured nets"
+mend_nets $weak 0 "weak drivers"
 estimate_parasitics -placement
 read_signoff_parasitics
 # Slew and capacitance next: in the third pass 1,362 pins broke the slew limit once the

@@ -1,0 +1,437 @@
+# MENDS ON THE EXTRACTION
+# OpenROAD's repair judges each change by its own estimate of the nets, which knows nothing of
+# a routed detour. In the eighth pass's fourth ECO round repair_design left all 15 slew and 20
+# capacitance misses of sign-off's extraction in place, and setup repair could not mend a path
+# that lost 1.72 ns in one two-pin net (_123349_, 0.15 pF for a box of 94 um) behind an o21ai_1,
+# a cell with no stronger variant. The mends here read the extraction itself and change only
+# drivers: the driving cell becomes its next stronger variant where the library has one (the
+# nets keep their pins, so the extraction still holds for them), and otherwise a buffer goes in
+# right after the driver and takes over the loaded net.
+
+proc dont_use_master {name} {
+    foreach pattern [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1] {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The same function at the next larger drive that may be used (sg13g2_buf_2 gives sg13g2_buf_4),
+# or nothing.
+proc stronger_master {name} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> stem drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> other size] && $other eq $stem
+                && $size > $drive && ($best eq "" || $size < $best_drive) && ![dont_use_master [$master getName]]} {
+                set best [$master getName]
+                set best_drive $size
+            }
+        }
+    }
+    return $best
+}
+
+# A buffer right after a driver pin (a dbITerm): the driver keeps a new short net to the buffer,
+# and the buffer drives the old net with all its loads. The buffer stands at the driver and is
+# legalized with the ECO's other new cells.
+proc buffer_after {driver master} {
+    set block [ord::get_db_block]
+    set net [$driver getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] [free_name eco_drive_buffer]]
+    set feed [odb::dbNet_create $block [free_name eco_drive]]
+    $feed setSigType [$net getSigType]
+    $driver disconnect
+    $driver connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        lassign [[$driver getInst] getLocation] x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# A buffer strong enough for the wire it takes over at the slow corner.
+proc buffer_for {net} {
+    set scene [lindex [get_scenes slow] 0]
+    return [expr {[[get_nets [$net getName]] wire_capacitance $scene max] > 300e-15 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+}
+
+# Mends one net's driver: the next stronger variant, or a buffer after it. Returns what was done:
+# sized, buffered, or why nothing was (port, macro pin buffered, clock).
+proc mend_driver {db_net {prefer_buffer 0}} {
+    if {[$db_net getSigType] ne "SIGNAL"} {
+        return clock
+    }
+    lassign [driver_of $db_net] kind driver
+    if {$kind ne "pin"} {
+        return port
+    }
+    set inst [$driver getInst]
+    set stronger [expr {[[$inst getMaster] isBlock] ? "" : [stronger_master [[$inst getMaster] getName]]}]
+    if {$stronger ne "" && !$prefer_buffer} {
+        replace_cell [$inst getName] $stronger
+        return sized
+    }
+    buffer_after $driver [buffer_for $db_net]
+    return buffered
+}
+
+# Pins over their slew or capacitance limit at any loaded corner, read from the timer's report.
+# A line of it that is not understood stops the ECO.
+proc electrical_miss_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^(max slew|max capacitance)$} $line] || [regexp {^Pin\s} $line] || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            error "electrical misses: unread report line '$line'"
+        }
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+# SLEW AND CAPACITANCE
+# Each net with a pin over its limit has its driver mended once per pass; a pass reads the
+# extraction again over a placement estimate (read_signoff_parasitics is the ECO's). Clock nets
+# and nets driven from a port are left and named.
+proc mend_electrical_misses {passes} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set pins [electrical_miss_pins]
+        if {![llength $pins]} {
+            break
+        }
+        set done [dict create]
+        set counts [dict create sized 0 buffered 0 clock 0 port 0]
+        foreach name $pins {
+            if {[string first / $name] < 0} {
+                dict incr counts port
+                puts "electrical miss at port $name left"
+                continue
+            }
+            set db_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+            if {$db_net eq "NULL" || [dict exists $done [$db_net getName]]} {
+                continue
+            }
+            dict set done [$db_net getName] 1
+            set result [mend_driver $db_net]
+            dict incr counts $result
+            if {$result in {clock port}} {
+                puts "electrical miss on $name ([$db_net getName], $result net) left"
+            }
+        }
+        puts "electrical mend, pass $pass: [llength $pins] pins on [dict size $done] nets; $counts"
+        legalize_edits
+        estimate_parasitics -placement
+        read_signoff_parasitics
+    }
+    return [llength [electrical_miss_pins]]
+}
+
+# DETOURED NETS AND WEAK DRIVERS
+# A net on a failing path whose routed capacitance is over three times what its box would give
+# (detoured_nets in eco.tcl) gets a buffer after its driver. On the eighth pass's fourth round
+# that took the worst path from -0.766 to -0.356 ns on the same extraction. The worst path left
+# then ran through weak cells loaded by 30 to 40 fF of routed wire (a nand4_1 at 0.52 ns), which
+# setup repair had judged by its shorter estimate: a net on a failing path with more wire than
+# the given capacitance, behind a cell of drive 1 or 2,
+# gets its driver's next stronger variant, or a buffer after a cell that has none.
+proc weak_driver_nets {wire_ff} {
+    set scene [lindex [get_scenes slow] 0]
+    set found [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            if {[catch {get_nets -of_objects $pin} net] || $net eq ""} {
+                continue
+            }
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [dict exists $found [$db_net getName]]
+                || [$net wire_capacitance $scene max] * 1e15 <= $wire_ff} {
+                continue
+            }
+            lassign [driver_of $db_net] kind driver
+            if {$kind ne "pin" || [[[$driver getInst] getMaster] isBlock]} {
+                continue
+            }
+            set master [[[$driver getInst] getMaster] getName]
+            if {[regexp {_([0-9]+)$} $master -> drive] && $drive <= 2} {
+                dict set found [$db_net getName] 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Mends the drivers of the named nets that still stand; with buffer set, always by a buffer.
+proc mend_nets {names buffer label} {
+    set counts [dict create sized 0 buffered 0 clock 0 port 0]
+    foreach name $names {
+        set db_net [[ord::get_db_block] findNet $name]
+        if {$db_net ne "NULL"} {
+            dict incr counts [mend_driver $db_net $buffer]
+        }
+    }
+    puts "$label mended: $counts"
+}
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival. The
+# registers an input port reaches, and those that reach an output port, are found through the
+# timing graph.
+proc port_register_clock_pins {} {
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+    set found [dict create]
+    # Data and scan inputs count: sign-off held u_circle_solver.kappa[2], the first register of
+    # chain 24 behind scan_in[24], to the bar in func. Reset and scan enable reach registers too,
+    # through pins that do not count.
+    foreach pin [get_pins -quiet [get_fanout -from $data_inputs -endpoints_only -flat]] {
+        if {[get_property $pin lib_pin_name] in {D SCD}} {
+            dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
+        }
+    }
+    # The timer's fanin search stops at the output ports themselves, so the registers behind each
+    # output are found by walking back through the logic in front of it.
+    set seen [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            foreach iterm [registers_behind [$bterm getNet] seen 16] {
+                # The database escapes the brackets of a name; the timer's names have none.
+                dict set found [string map {\\ ""} [[$iterm getInst] getName]]/CLK 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# The clock pins of the registers whose outputs reach the net through logic alone, at most depth
+# cells back; the variable named by seen keeps a net from being walked twice.
+proc registers_behind {net seen depth} {
+    upvar 1 $seen walked
+    set found {}
+    if {$net eq "NULL" || $depth == 0 || [dict exists $walked [$net getName]]} {
+        return $found
+    }
+    dict set walked [$net getName] 1
+    lassign [driver_of $net] kind driver
+    if {$kind ne "pin"} {
+        return $found
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return $found
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+        return [list $clock]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found {*}[registers_behind [$iterm getNet] walked [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
+
+# A port register whose arrival stands later than the bar less the margin from its clock's mean
+# at any corner is fed from an earlier net of its subtree, through a buf_8 of its own at that
+# net's driver: the nearest net up whose driver arrives early enough for the register to come
+# within the margin of the mean at the slow corner, allowing 0.2 ns for the buffer and its wire.
+# One that stands early by as much gets buf_4 padding in front of its clock pin. Returns the
+# number of registers moved, padded, and left.
+proc mend_port_registers {clock bar margin prefix} {
+    set block [ord::get_db_block]
+    lassign [::clock_arrival::measure $clock] name latencies means
+    set moved 0
+    set padded 0
+    set left 0
+    foreach pin_name [port_register_clock_pins] {
+        set pin [get_pins $pin_name]
+        if {![dict exists $latencies $pin]} {
+            continue
+        }
+        set worst 0.0
+        dict for {corner time} [dict get $latencies $pin] {
+            set off [expr {($time - [dict get $means $corner]) * 1e9}]
+            if {abs($off) > abs($worst)} {
+                set worst $off
+            }
+        }
+        if {abs($worst) <= $bar - $margin} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set mean_slow [expr {[dict get $means slow] * 1e9}]
+        if {$worst > 0} {
+            set chosen ""
+            foreach net [lrange [nets_up_to_trunk $iterm] 1 end] {
+                if {[net_loads $net] >= 8} {
+                    continue
+                }
+                if {[driver_arrival $net] + 0.2 <= $mean_slow + $margin} {
+                    set chosen $net
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                puts [format "port register %s: %.3f ns late, no net up its subtree early enough" $pin_name $worst]
+                incr left
+                continue
+            }
+            lassign [driver_of $chosen] kind driver
+            set lead [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [free_name ${prefix}port_clock_lead]]
+            set feed [odb::dbNet_create $block [free_name ${prefix}port_clock_lead_net]]
+            $feed setSigType CLOCK
+            [$lead findITerm A] connect $chosen
+            [$lead findITerm X] connect $feed
+            $iterm disconnect
+            $iterm connect $feed
+            $lead setLocation {*}[[$driver getInst] getLocation]
+            $lead setPlacementStatus PLACED
+            puts [format "port register %s: %.3f ns late, fed from %s" $pin_name $worst [$chosen getName]]
+            incr moved
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+            for {set i 0} {$i < [padding_count [expr {-$worst - $margin}]]} {incr i} {
+                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name [free_name ${prefix}port_clock_pad] -net_name [free_name ${prefix}port_clock_pad_net]
+            }
+            puts [format "port register %s: %.3f ns early, padded" $pin_name $worst]
+            incr padded
+        }
+    }
+    return [list $moved $padded $left]
+}
+
+# TRUNKS
+# The clock stage levels the trunks of a tree with buf_4 padding in front of each trunk buffer
+# (clock_trunk_delay_*), on its estimate. Routed, a detoured gap crossing can leave one trunk's
+# registers late: in the eighth pass's fourth round group 3's lower trunk arrived 0.7 ns behind
+# its entry buffer, after C1's detour, and then 0.9 ns more through seven padding cells, so its
+# port register u_circle_solver.kappa[2] stood 0.577 ns behind its clock's mean. Each trunk of
+# the four groups is levelled again here against its group's mean arrival at the slow corner: a
+# trunk late by more than the tolerance loses padding cells from its end next to the trunk
+# buffer, about 0.125 ns each, and one early by as much gets buf_4 padding there. The group
+# roots are balanced after this, as before. Returns the cells removed and added.
+proc trunk_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clock_trunk_group([0-3])_([a-z]+)$} [$inst getName] -> group region]} {
+            lappend found [list $group $region $inst]
+        }
+    }
+    return $found
+}
+
+# The padding cells in front of a trunk buffer, nearest first: one-load buf_4 cells named
+# clock_trunk_delay_*.
+proc trunk_padding {trunk} {
+    set cells {}
+    set iterm [$trunk findITerm A]
+    while {1} {
+        set net [$iterm getNet]
+        lassign [driver_of $net] kind driver
+        if {$kind ne "pin" || [net_loads $net] != 1} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match clock_trunk_delay_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_4"} {
+            break
+        }
+        lappend cells $inst
+        set iterm [$inst findITerm A]
+    }
+    return $cells
+}
+
+# Takes a one-load buffer out of its chain: its load moves to its input net.
+proc unchain_buffer {inst} {
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $in
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+
+proc level_trunks {tolerance prefix} {
+    set trunks [trunk_buffers]
+    set means [dict create]
+    set counts [dict create]
+    foreach entry $trunks {
+        lassign $entry group region trunk
+        set registers [registers_under [[$trunk findITerm X] getNet]]
+        set mean [mean_arrival $registers]
+        if {$mean eq ""} {
+            continue
+        }
+        dict set means [$trunk getName] $mean
+        dict set counts [$trunk getName] [llength $registers]
+    }
+    set removed 0
+    set added 0
+    foreach group {0 1 2 3} {
+        set total 0.0
+        set weight 0
+        foreach entry $trunks {
+            lassign $entry g region trunk
+            if {$g == $group && [dict exists $means [$trunk getName]]} {
+                set total [expr {$total + [dict get $means [$trunk getName]] * [dict get $counts [$trunk getName]]}]
+                incr weight [dict get $counts [$trunk getName]]
+            }
+        }
+        if {!$weight} {
+            continue
+        }
+        set group_mean [expr {$total / $weight}]
+        foreach entry $trunks {
+            lassign $entry g region trunk
+            if {$g != $group || ![dict exists $means [$trunk getName]]} {
+                continue
+            }
+            set name [$trunk getName]
+            set lag [expr {[dict get $means $name] - $group_mean}]
+            if {$lag > $tolerance} {
+                set padding [trunk_padding $trunk]
+                set take [expr {min([llength $padding], int(round($lag / 0.125)))}]
+                foreach inst [lrange $padding 0 [expr {$take - 1}]] {
+                    unchain_buffer $inst
+                }
+                incr removed $take
+                puts [format "trunk %s: %d registers %.3f ns behind group %d's mean, %d of %d padding cells taken out" \
+                    $name [dict get $counts $name] $lag $group $take [llength $padding]]
+            } elseif {$lag < -$tolerance} {
+                lassign [$trunk getLocation] x y
+                set count [padding_count [expr {-$lag}]]
+                for {set i 0} {$i < $count} {incr i} {
+                    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$trunk getName]/A] \
+                        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                        -buffer_name [free_name ${prefix}trunk_pad] -net_name [free_name ${prefix}trunk_pad_net]
+                }
+                incr added $count
+                puts [format "trunk %s: %d registers %.3f ns ahead of group %d's mean, %d padding cells" \
+                    $name [dict get $counts $name] [expr {-$lag}] $group $count]
+            }
+        }
+    }
+    return [list $removed $added]
+}
