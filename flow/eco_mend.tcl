@@ -1,12 +1,7 @@
 # MENDS ON THE EXTRACTION
-# OpenROAD's repair judges each change by its own estimate of the nets, which knows nothing of
-# a routed detour. In the eighth pass's fourth ECO round repair_design left all 15 slew and 20
-# capacitance misses of sign-off's extraction in place, and setup repair could not mend a path
-# that lost 1.72 ns in one two-pin net (_123349_, 0.15 pF for a box of 94 um) behind an o21ai_1,
-# a cell with no stronger variant. The mends here read the extraction itself and change only
-# drivers: the driving cell becomes its next stronger variant where the library has one (the
-# nets keep their pins, so the extraction still holds for them), and otherwise a buffer goes in
-# right after the driver and takes over the loaded net.
+# Repair judges a change by its own estimate of the nets, which misses routed detours, so these
+# mends read sign-off's extraction and change only drivers. A stronger variant keeps the net's
+# pins and so its extraction; a cell without one gets a buffer after it.
 
 proc dont_use_master {name} {
     foreach pattern [concat $::env(DONT_USE_CELLS) sg13g2_mux2_1] {
@@ -17,8 +12,7 @@ proc dont_use_master {name} {
     return 0
 }
 
-# The same function at the next larger drive that may be used (sg13g2_buf_2 gives sg13g2_buf_4),
-# or nothing.
+# Next larger drive of the same function
 proc stronger_master {name} {
     if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> stem drive]} {
         return ""
@@ -37,9 +31,7 @@ proc stronger_master {name} {
     return $best
 }
 
-# A buffer right after a driver pin (a dbITerm): the driver keeps a new short net to the buffer,
-# and the buffer drives the old net with all its loads. The buffer stands at the driver and is
-# legalized with the ECO's other new cells.
+# Buffer after a driver pin, taking over its net
 proc buffer_after {driver master} {
     set block [ord::get_db_block]
     set net [$driver getNet]
@@ -59,14 +51,12 @@ proc buffer_after {driver master} {
     return $buffer
 }
 
-# A buffer strong enough for the wire it takes over at the slow corner.
 proc buffer_for {net} {
     set scene [lindex [get_scenes slow] 0]
     return [expr {[[get_nets [$net getName]] wire_capacitance $scene max] > 300e-15 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
 }
 
-# Mends one net's driver: the next stronger variant, or a buffer after it. Returns what was done:
-# sized, buffered, or why nothing was (port, macro pin buffered, clock).
+# Returns sized, buffered, clock or port
 proc mend_driver {db_net {prefer_buffer 0}} {
     if {[$db_net getSigType] ne "SIGNAL"} {
         return clock
@@ -85,8 +75,7 @@ proc mend_driver {db_net {prefer_buffer 0}} {
     return buffered
 }
 
-# Pins over their slew or capacitance limit at any loaded corner, read from the timer's report.
-# A line of it that is not understood stops the ECO.
+# Slew and capacitance violators at any corner
 proc electrical_miss_pins {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -106,9 +95,6 @@ proc electrical_miss_pins {} {
 }
 
 # SLEW AND CAPACITANCE
-# Each net with a pin over its limit has its driver mended once per pass; a pass reads the
-# extraction again over a placement estimate (read_signoff_parasitics is the ECO's). Clock nets
-# and nets driven from a port are left and named.
 proc mend_electrical_misses {passes} {
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set pins [electrical_miss_pins]
@@ -142,14 +128,9 @@ proc mend_electrical_misses {passes} {
     return [llength [electrical_miss_pins]]
 }
 
-# DETOURED NETS AND WEAK DRIVERS
-# A net on a failing path whose routed capacitance is over three times what its box would give
-# (detoured_nets in eco.tcl) gets a buffer after its driver. On the eighth pass's fourth round
-# that took the worst path from -0.766 to -0.356 ns on the same extraction. The worst path left
-# then ran through weak cells loaded by 30 to 40 fF of routed wire (a nand4_1 at 0.52 ns), which
-# setup repair had judged by its shorter estimate: a net on a failing path with more wire than
-# the given capacitance, behind a cell of drive 1 or 2,
-# gets its driver's next stronger variant, or a buffer after a cell that has none.
+# WEAK DRIVERS
+# Nets on failing paths with more routed wire than wire_ff behind a cell of drive 1 or 2. On the
+# eighth pass these were nand4_1 and xor2_1 cells at 0.4 to 0.5 ns into 30 to 40 fF.
 proc weak_driver_nets {wire_ff} {
     set scene [lindex [get_scenes slow] 0]
     set found [dict create]
@@ -176,7 +157,6 @@ proc weak_driver_nets {wire_ff} {
     return [dict keys $found]
 }
 
-# Mends the drivers of the named nets that still stand; with buffer set, always by a buffer.
 proc mend_nets {names buffer label} {
     set counts [dict create sized 0 buffered 0 clock 0 port 0]
     foreach name $names {
@@ -189,23 +169,18 @@ proc mend_nets {names buffer label} {
 }
 
 # PORT REGISTERS
-# Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival. The
-# registers an input port reaches, and those that reach an output port, are found through the
-# timing graph.
 proc port_register_clock_pins {} {
     set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
     set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
     set found [dict create]
-    # Data and scan inputs count: sign-off held u_circle_solver.kappa[2], the first register of
-    # chain 24 behind scan_in[24], to the bar in func. Reset and scan enable reach registers too,
-    # through pins that do not count.
+    # Sign-off counts the first register of each chain in func (u_circle_solver.kappa[2] behind
+    # scan_in[24]) but not the reset and scan enable loads.
     foreach pin [get_pins -quiet [get_fanout -from $data_inputs -endpoints_only -flat]] {
         if {[get_property $pin lib_pin_name] in {D SCD}} {
             dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
         }
     }
-    # The timer's fanin search stops at the output ports themselves, so the registers behind each
-    # output are found by walking back through the logic in front of it.
+    # get_fanin -startpoints_only returns the output ports themselves, so the logic is walked.
     set seen [dict create]
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
@@ -218,8 +193,6 @@ proc port_register_clock_pins {} {
     return [dict keys $found]
 }
 
-# The clock pins of the registers whose outputs reach the net through logic alone, at most depth
-# cells back; the variable named by seen keeps a net from being walked twice.
 proc registers_behind {net seen depth} {
     upvar 1 $seen walked
     set found {}
@@ -247,12 +220,8 @@ proc registers_behind {net seen depth} {
     return $found
 }
 
-# A port register whose arrival stands later than the bar less the margin from its clock's mean
-# at any corner is fed from an earlier net of its subtree, through a buf_8 of its own at that
-# net's driver: the nearest net up whose driver arrives early enough for the register to come
-# within the margin of the mean at the slow corner, allowing 0.2 ns for the buffer and its wire.
-# One that stands early by as much gets buf_4 padding in front of its clock pin. Returns the
-# number of registers moved, padded, and left.
+# A late port register is fed through its own buf_8 from the nearest net up its subtree that is
+# early enough, allowing 0.2 ns for the buffer and its wire. An early one is padded.
 proc mend_port_registers {clock bar margin prefix} {
     set block [ord::get_db_block]
     lassign [::clock_arrival::measure $clock] name latencies means
@@ -319,15 +288,10 @@ proc mend_port_registers {clock bar margin prefix} {
 }
 
 # TRUNKS
-# The clock stage levels the trunks of a tree with buf_4 padding in front of each trunk buffer
-# (clock_trunk_delay_*), on its estimate. Routed, a detoured gap crossing can leave one trunk's
-# registers late: in the eighth pass's fourth round group 3's lower trunk arrived 0.7 ns behind
-# its entry buffer, after C1's detour, and then 0.9 ns more through seven padding cells, so its
-# port register u_circle_solver.kappa[2] stood 0.577 ns behind its clock's mean. Each trunk of
-# the four groups is levelled again here against its group's mean arrival at the slow corner: a
-# trunk late by more than the tolerance loses padding cells from its end next to the trunk
-# buffer, about 0.125 ns each, and one early by as much gets buf_4 padding there. The group
-# roots are balanced after this, as before. Returns the cells removed and added.
+# The clock stage pads each trunk (clock_trunk_delay_*) on its estimate. Once routed, group 3's
+# lower trunk lost 0.7 ns on C1's detour ahead of seven padding cells, and its port register
+# u_circle_solver.kappa[2] stood 0.577 ns late. Trunks are levelled again against their group's
+# mean at slow, taking out padding (about 0.125 ns a cell) or adding it.
 proc trunk_buffers {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -338,8 +302,7 @@ proc trunk_buffers {} {
     return $found
 }
 
-# The padding cells in front of a trunk buffer, nearest first: one-load buf_4 cells named
-# clock_trunk_delay_*.
+# Padding in front of a trunk buffer, nearest first
 proc trunk_padding {trunk} {
     set cells {}
     set iterm [$trunk findITerm A]
@@ -359,7 +322,6 @@ proc trunk_padding {trunk} {
     return $cells
 }
 
-# Takes a one-load buffer out of its chain: its load moves to its input net.
 proc unchain_buffer {inst} {
     set in [[$inst findITerm A] getNet]
     set out [[$inst findITerm X] getNet]
