@@ -71,7 +71,7 @@ if {$worst >= 0.0 && [tcl::mathop::+ {*}[dict values $misses]] == 0} {
 # DETOURED NETS
 # A net on a failing path whose routed capacitance is over three times what its box would give
 # (0.6 fF per um, against a median of 0.21 on the failing paths of the eighth pass, plus 20 fF)
-# is routed again, and its driver is mended (mend_detours). The eighth pass's second round's
+# is routed again, and its driver is mended (mend_nets). The eighth pass's second round's
 # worst path ran 1.71 ns through _123349_, 146 fF for a box of 94 um, laid round the east end of
 # row M2, and two more rounds routed it the same way; repair cannot mend a two-pin net by sizing.
 proc detoured_nets {} {
@@ -170,6 +170,8 @@ puts "port registers fed earlier: $moved, padded: $padded, left: $left"
 if {$moved + $padded} {
     refresh_clock_parasitics
 }
+check_clock_regions $regions
+check_clock_pins
 
 # TIES AND SCAN HOPS
 puts "tie cells added for tie nets across rows M1 and M2: [split_tie_nets $regions]"

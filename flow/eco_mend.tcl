@@ -56,7 +56,43 @@ proc buffer_for {net} {
     return [expr {[[get_nets [$net getName]] wire_capacitance $scene max] > 300e-15 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
 }
 
-# Returns sized, buffered, clock or port
+# The timer's pin for a database pin; the database escapes brackets in names
+proc timer_pin {iterm} {
+    return [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+# Macro read data must reach the capture register at the pin with nothing between, so only the
+# loads farther than 50 um from the macro pin get a buffer of their own.
+proc buffer_far_loads {driver master} {
+    set block [ord::get_db_block]
+    set net [$driver getNet]
+    lassign [$driver getAvgXY] found x y
+    set limit [ord::microns_to_dbu 50]
+    set far {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found_load xl yl
+        if {[$iterm isInputSignal] && $found_load && abs($x - $xl) + abs($y - $yl) > $limit} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        return 0
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] [free_name eco_drive_buffer]]
+    set split [odb::dbNet_create $block [free_name eco_drive]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $split
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return 1
+}
+
+# Returns sized, buffered, clock, port or macro. Nets of the clock network are left, whatever
+# their type in the database (the macro clock leaves are SIGNAL nets).
 proc mend_driver {db_net {prefer_buffer 0}} {
     if {[$db_net getSigType] ne "SIGNAL"} {
         return clock
@@ -65,8 +101,17 @@ proc mend_driver {db_net {prefer_buffer 0}} {
     if {$kind ne "pin"} {
         return port
     }
+    if {[sta::is_clock [timer_pin $driver]]} {
+        return clock
+    }
     set inst [$driver getInst]
-    set stronger [expr {[[$inst getMaster] isBlock] ? "" : [stronger_master [[$inst getMaster] getName]]}]
+    if {[[$inst getMaster] isBlock]} {
+        return [expr {[buffer_far_loads $driver sg13g2_buf_4] ? "buffered" : "macro"}]
+    }
+    if {$prefer_buffer && [string match eco_drive_buffer* [$inst getName]]} {
+        return buffered
+    }
+    set stronger [stronger_master [[$inst getMaster] getName]]
     if {$stronger ne "" && !$prefer_buffer} {
         replace_cell [$inst getName] $stronger
         return sized
@@ -102,7 +147,7 @@ proc mend_electrical_misses {passes} {
             break
         }
         set done [dict create]
-        set counts [dict create sized 0 buffered 0 clock 0 port 0]
+        set counts [dict create sized 0 buffered 0 clock 0 port 0 macro 0]
         foreach name $pins {
             if {[string first / $name] < 0} {
                 dict incr counts port
@@ -116,7 +161,7 @@ proc mend_electrical_misses {passes} {
             dict set done [$db_net getName] 1
             set result [mend_driver $db_net]
             dict incr counts $result
-            if {$result in {clock port}} {
+            if {$result in {clock port macro}} {
                 puts "electrical miss on $name ([$db_net getName], $result net) left"
             }
         }
@@ -149,7 +194,7 @@ proc weak_driver_nets {wire_ff} {
                 continue
             }
             set master [[[$driver getInst] getMaster] getName]
-            if {[regexp {_([0-9]+)$} $master -> drive] && $drive <= 2} {
+            if {[regexp {_([0-9]+)$} $master -> drive] && $drive <= 2 && ![string match sg13g2_dlygate* $master]} {
                 dict set found [$db_net getName] 1
             }
         }
@@ -158,7 +203,7 @@ proc weak_driver_nets {wire_ff} {
 }
 
 proc mend_nets {names buffer label} {
-    set counts [dict create sized 0 buffered 0 clock 0 port 0]
+    set counts [dict create sized 0 buffered 0 clock 0 port 0 macro 0]
     foreach name $names {
         set db_net [[ord::get_db_block] findNet $name]
         if {$db_net ne "NULL"} {
@@ -170,8 +215,8 @@ proc mend_nets {names buffer label} {
 
 # PORT REGISTERS
 proc port_register_clock_pins {} {
-    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-    set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+    set left_out [concat [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}] core_rst_n reg_rst_n scan_en test_mode]
+    set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $left_out ? [continue] : $port}}]
     set found [dict create]
     # Sign-off counts the first register of each chain in func (u_circle_solver.kappa[2] behind
     # scan_in[24]) but not the reset and scan enable loads.
@@ -246,13 +291,17 @@ proc mend_port_registers {clock bar margin prefix} {
         set iterm [sta::sta_to_db_pin $pin]
         set mean_slow [expr {[dict get $means slow] * 1e9}]
         if {$worst > 0} {
+            # A gated register keeps its gate, so the search stops at the gate's own net.
             set chosen ""
             foreach net [lrange [nets_up_to_trunk $iterm] 1 end] {
-                if {[net_loads $net] >= 8} {
-                    continue
-                }
-                if {[driver_arrival $net] + 0.2 <= $mean_slow + $margin} {
+                lassign [driver_of $net] kind driver
+                set gate [string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]
+                set arrival [expr {[driver_arrival $net] + 0.2}]
+                if {[net_loads $net] < 8 && $arrival <= $mean_slow + $margin && $arrival >= $mean_slow - $bar + $margin} {
                     set chosen $net
+                    break
+                }
+                if {$gate} {
                     break
                 }
             }
@@ -261,6 +310,7 @@ proc mend_port_registers {clock bar margin prefix} {
                 incr left
                 continue
             }
+            set old [$iterm getNet]
             lassign [driver_of $chosen] kind driver
             set lead [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [free_name ${prefix}port_clock_lead]]
             set feed [odb::dbNet_create $block [free_name ${prefix}port_clock_lead_net]]
@@ -271,6 +321,7 @@ proc mend_port_registers {clock bar margin prefix} {
             $iterm connect $feed
             $lead setLocation {*}[[$driver getInst] getLocation]
             $lead setPlacementStatus PLACED
+            remove_unloaded_buffers $old
             puts [format "port register %s: %.3f ns late, fed from %s" $pin_name $worst [$chosen getName]]
             incr moved
         } else {
@@ -279,12 +330,28 @@ proc mend_port_registers {clock bar margin prefix} {
                 insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                     -buffer_name [free_name ${prefix}port_clock_pad] -net_name [free_name ${prefix}port_clock_pad_net]
+                [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
             }
             puts [format "port register %s: %.3f ns early, padded" $pin_name $worst]
             incr padded
         }
     }
     return [list $moved $padded $left]
+}
+
+# A clock buffer left with no load goes, and so on up the tree.
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL" && [net_loads $net] == 0} {
+        lassign [driver_of $net] kind driver
+        if {$kind ne "pin" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return
+        }
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+    }
 }
 
 # TRUNKS
@@ -313,7 +380,8 @@ proc trunk_padding {trunk} {
             break
         }
         set inst [$driver getInst]
-        if {![string match clock_trunk_delay_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_4"} {
+        if {!([string match clock_trunk_delay_* [$inst getName]] || [string match *trunk_pad* [$inst getName]])
+            || [[$inst getMaster] getName] ne "sg13g2_buf_4"} {
             break
         }
         lappend cells $inst
@@ -388,6 +456,9 @@ proc level_trunks {tolerance prefix} {
                     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$trunk getName]/A] \
                         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                         -buffer_name [free_name ${prefix}trunk_pad] -net_name [free_name ${prefix}trunk_pad_net]
+                }
+                foreach inst [trunk_padding $trunk] {
+                    [[$inst findITerm X] getNet] setSigType CLOCK
                 }
                 incr added $count
                 puts [format "trunk %s: %d registers %.3f ns ahead of group %d's mean, %d padding cells" \
