@@ -507,3 +507,47 @@ the eighth pass. What that reading raised, and where it stands:
   late behind its detoured gap crossing (C1), so padding group 3 to the other group means
   pushed that port register past its bar. The balance weighs group means only, not port
   registers. Open.
+
+ECO mends on the extraction
+---------------------------
+
+From commit 59282a0 the ECO reads sign-off's extraction for four more edits
+(``flow/eco_mend.tcl``). Each group's region trunks are levelled against the group's mean by
+taking out or adding buf_4 padding in front of the trunk buffer. Port registers more than
+0.4 ns from their clock's mean are fed from an earlier net of their subtree or padded. Drivers
+of slew and capacitance misses take their next stronger variant or a buffer. Detoured nets and
+weakly driven nets with more than 20 fF of routed wire on failing paths get a buffer or a
+stronger driver. A separate review session that had no part in the change read it against the
+requirements, the architecture notes and this review before its first routed round. Its
+findings and where they stand:
+
+* A gated port register could be fed from a net above its clock gate, which would take the
+  gating away (cand and trk registers). Fixed in commit daa519c: the search stops at the gate's
+  own net.
+* Moving a register off a one-load leaf left that leaf's buffer without a load. Fixed: such
+  buffers are removed up the tree.
+* Padding added by one round could not be taken out by the next. Fixed: trunk padding of both
+  kinds counts, and pad nets are clock nets.
+* The electrical mend could size a buffer of the macro clock leaves, which are SIGNAL nets in
+  the database. Fixed: a net whose driver is in the clock network is left.
+* A buffer after a macro's read data pin would break the rule that read data reach the capture
+  register at the pin with nothing in between. Fixed: only loads farther than 50 um from the
+  pin get a buffer.
+* Delay cells counted as weak drivers, and a detoured net that the electrical mend had
+  buffered could be buffered twice. Both fixed.
+* The resets, scan enable and test mode counted as port paths. Fixed.
+* A lead could land a register early. Fixed: the chosen net must bring it within the bar on
+  both sides. The lead stands at the chosen net's driver, possibly far from its register, and
+  its slew is judged by sign-off only. Open.
+* Levelling moves a region's registers by up to 0.6 ns, which shifts paths between regions and
+  between the register domain and group 3 in shift and capture, where the ECO does not repair
+  hold. The register tree is not levelled. Sign-off's hold check in those modes judges each
+  round. Open.
+* A buffer placed after a driver takes the driver pin off the extracted net, so the timer
+  reads that net's old RC until the next extraction. The trial figures of the mends are
+  therefore estimates, and only the routed round's extraction counts. Open (as for the earlier
+  edits).
+* The port delays are referenced to the register nearest the mean when the constraints are
+  read. Levelling moves the mean by about 0.08 ns, so the ECO repairs port paths against a
+  slightly shifted reference until sign-off reads the constraints again. Open.
+* Levelling uses the slow corner only. Open.
