@@ -178,3 +178,23 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; 0 antenna nets
      - 1,394,029
      - eighth-pass
+   * - ninth-pass
+     - 531b371
+     - detailed route (0 violations) and one ECO round with the mends on the extraction (commit daa519c); round two cut off and the build lost; no sign-off verdict
+     - -1.794 routed (flow, extracted); -0.160 after the ECO round (flow, extracted)
+     - -22.70 routed; -0.47 after the ECO round
+     - -0.026 routed (fast, flow); +0.019 after the ECO round (fast, flow)
+     - 39 at the end
+     - 0 router violations; 0 antenna nets after the ECO round's repair rounds
+     -
+     - ninth-pass
+   * - tenth-pass
+     - 531b371
+     - global route, detailed route started; the ninth pass again from an empty folder
+     - -0.392 after repair; -1.087 at global route (its own parasitics)
+     - -2.43 after repair; -101.80 at global route
+     - +0.053 at global route (fast)
+     - 39 at the end
+     -
+     -
+     - tenth-pass

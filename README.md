@@ -63,15 +63,27 @@ Sign-off of the eighth pass after four ECO rounds (`build/signoff/run8_eco4`):
 
     SIGNOFF PARTIAL aquifer_tf (not signed off): 23 passed; open: slack, clocks, electrical; not applicable: record; not run: coverage, mutants, frozen, drc, rebuilt, levels, faults
 
+The ninth pass (`runs/ninth-pass.rst`, RTL 531b371, ECO of commit daa519c with the mends of
+`flow/eco_mend.tcl`) reached, after one ECO round and on the flow's own extraction, setup
+-0.160 ns (TNS -0.47) at slow, hold +0.019 ns at fast and 6 slew and 9 capacitance pins. It has
+no sign-off verdict: its second round and a drc run were cut off when the machine was shut down,
+and the build folder was lost. The tenth pass (`runs/tenth-pass.rst`) started again from an
+empty folder on commit 4443beb and had reached detailed routing at this commit's landing; the
+figures in the table above stay those of the eighth pass, the last one judged by `signoff`.
+
 Open (each failing item stands in `signoff/pending`):
 
-* Setup at slow, -0.766 ns on 46 endpoints. The worst path loses 1.72 ns in one two-pin net,
-  `_123349_`, routed round the crowded corner below the east end of row M2; two ECO rounds
-  routed it again to the same detour. The rest are the reciprocal multiplier's carry-propagate
-  stage. The ECO now buffers for setup, but its chains must come out again, so the fix belongs
-  before routing.
-* Electrical: 9 slew and 20 capacitance pins at slow, mostly macro pins of `u_lr2` and
-  placement buffers on long routed nets, and 6 BIST mask pins at fast just over their limit.
+* Setup at slow. The ninth pass's worst path after one ECO round (-0.160 ns, flow extraction)
+  is a 40-stage ripple subtraction in `u_line_fit` (`ss_ssz` to `nb_raw`), already in the
+  synthesized netlist; ABC's area script has no place for the delay target `-D 7300`, which is
+  a likely cause not yet shown (`runs/ninth-pass.rst`, Worst path after round one).
+  At sign-off, the eighth pass read -0.766 ns on 46 endpoints; its worst path lost 1.72 ns in
+  one detoured two-pin net, `_123349_` (the ninth pass's ECO buffers detoured nets on failing
+  paths). The rest were the reciprocal multiplier's carry-propagate stage.
+* Electrical: 9 slew and 20 capacitance pins at slow at sign-off in the eighth pass, mostly
+  macro pins of `u_lr2` and placement buffers on long routed nets, and 6 BIST mask pins at fast
+  just over their limit; 6 slew and 9 capacitance pins after the ninth pass's first round
+  (flow extraction).
 * Clocks: port skew 0.577 ns at slow on one register (`u_circle_solver.kappa[2]`), late under
   group 3's lower trunk, whose gap crossing routes round the open core (C1, 0.74 ns on one
   wire), after the ECO padded group 3's root. The axial_hits registers and the clock-pin slew
@@ -79,10 +91,12 @@ Open (each failing item stands in `signoff/pending`):
 * Own clock-tree check: the lower gap crossings up to 7.21 times their box (C1) and one leaf of
   group 0's east subtree at 3.29. Group means, macro branch and register tree pass now. C5 and
   C7 are open.
-* Global routing ends with 3 overflows, which the detailed router clears.
+* Global routing ends with overflows, which the detailed router clears: 3 in the eighth pass,
+  39 in 38 gcells in the ninth.
 * The rounds after the first ran by hand with copies of the flow, and the whole `make signoff`
   from a clean checkout has not been made: with two ECO rounds it takes about eight hours from
-  an empty folder. drc passes on the final GDS, in a run of its own.
+  an empty folder, more than a session. drc passed on the eighth pass's final GDS, in a run of
+  its own.
 * The cell count is more than twice the requirements' estimate; the two solvers take most of
   it (`runs/trial-synthesis.rst`).
 
