@@ -107,9 +107,17 @@ no wires, already has it: 40 logic stages and 9.77 ns with the mapper's buffers,
 floorplan removes. Yosys maps a subtraction with a Brent-Kung carry tree, so the ripple is
 ABC's. The flow runs ABC with its area script (``ABC_AREA = 1``) and ``-D 7300``; by Yosys's
 help for ``abc`` the delay target replaces the string ``{D}`` in its default scripts only, and
-the area script's ``map -B 0.9`` has none. A likely cause, not yet shown: ABC's ``map`` recovers
-area under the delay of the longest path of the whole flat design, so a shorter path may be
-slowed down to it. A scratch synthesis of ``tf_line_fit`` alone, with and without ``-D 6500`` on
-that ``map`` line, gave the same netlist, and its timing report was not read, so the question is
-open. Any change of the mapping must be judged for area at placement: the outline is frozen at
-53.71 % routed utilization against the own check's 54 %.
+the area script's ``map -B 0.9`` has none. The cause is Yosys's own generic ABC pass, which ``synth`` runs before
+the flow's mapping unless it is given ``-noabc``. ``scripts/synth_trial.sh`` synthesizes one unit
+alone both ways and times it at 7.30 ns with ideal clocks and no wires (``build/synth_trial``, this
+session)::
+
+    tf_line_fit stock: area 316378.175400 um2, WNS -3.512 ns, TNS -56.706 ns
+    tf_line_fit noabc: area 334072.317600 um2, WNS -0.147 ns, TNS -0.627 ns
+
+The path into ``nb_raw[41]`` falls from 10.60 ns to 3.92 ns. On the whole design
+(``make synth BUILD=build/synth_noabc SYNTH_ARGS=-noabc``, this session) the cell area without the
+mapper's buffers, which the floorplan removes, grows from 1,858,409 to 1,933,420 um2 (+4.0 %),
+which would take the routed utilization from 53.71 % to about 56 %, over the own check's 54 %.
+So ``-noabc`` for the whole design does not fit the frozen outline; for the arithmetic units
+alone, or with area won back elsewhere, it must be judged at placement.

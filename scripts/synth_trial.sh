@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Trial synthesis of one unit alone, to compare mappings before a flow change.
+#   scripts/synth_trial.sh MODULE VARIANT OUT_DIR [PARAMS]
+# VARIANT is 'stock' (Yosys's synth with its own generic ABC pass, as the flow runs it) or
+# 'noabc' (synth -noabc). Both then map with the flow's ABC area script against the slow corner.
+# PARAMS are slang overrides such as 'W=14'. The unit is timed alone at 7.30 ns with ideal
+# clocks and no wires; the report gives cell area, WNS and TNS.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+module=${1:?module}
+variant=${2:?variant: stock or noabc}
+out=$(mkdir -p "${3:?out dir}" && cd "$3" && pwd)
+params=${4:-}
+
+case $variant in
+    stock) synth_args="" ;;
+    noabc) synth_args="-noabc" ;;
+    *) echo "unknown variant: $variant"; exit 1 ;;
+esac
+
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+lib=$flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+script=$flow_home/scripts/abc_area.script
+for f in "$lib" "$script"; do
+    [ -f "$f" ] || { echo "missing: $f"; exit 1; }
+done
+
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))["files"]))')
+overrides=""
+for p in $params; do
+    overrides+=" -G $p"
+done
+dont_use="-dont_use sg13g2_lgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_slgcp_1 -dont_use sg13g2_dfrbp_2"
+
+cat > "$out/$variant.ys" <<EOF
+read_slang $files --top $module$overrides
+synth -flatten $synth_args -top $module
+dfflibmap -liberty $lib -dont_use sg13g2_dfrbp_2
+opt
+abc -script $script -liberty $lib $dont_use -D 7300
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+tee -o $out/$variant.stat stat -liberty $lib
+write_verilog -noattr $out/$variant.v
+EOF
+TMPDIR=/tmp yosys -q -l "$out/$variant.log" "$out/$variant.ys"
+
+cat > "$out/$variant.tcl" <<EOF
+read_liberty $lib
+read_verilog $out/$variant.v
+link_design $module
+create_clock -period 7.3 [get_ports clk]
+report_tns -digits 3
+report_wns -digits 3
+EOF
+sta -no_splash -exit "$out/$variant.tcl" > "$out/$variant.sta" 2>&1
+
+area=$(sed -nE "s/.*Chip area for module .*: ([0-9.]+)/\1/p" "$out/$variant.stat")
+tns=$(sed -nE 's/^tns max (-?[0-9.]+)/\1/p' "$out/$variant.sta")
+wns=$(sed -nE 's/^wns max (-?[0-9.]+)/\1/p' "$out/$variant.sta")
+if [ -z "$area" ] || [ -z "$tns" ] || [ -z "$wns" ]; then
+    echo "$module $variant: no area or slack in the reports ($out)"
+    exit 1
+fi
+echo "$module $variant: area $area um2, WNS $wns ns, TNS $tns ns"

@@ -75,8 +75,10 @@ Open (each failing item stands in `signoff/pending`):
 
 * Setup at slow. The ninth pass's worst path after one ECO round (-0.160 ns, flow extraction)
   is a 40-stage ripple subtraction in `u_line_fit` (`ss_ssz` to `nb_raw`), already in the
-  synthesized netlist; ABC's area script has no place for the delay target `-D 7300`, which is
-  a likely cause not yet shown (`runs/ninth-pass.rst`, Worst path after round one).
+  synthesized netlist. Yosys's generic ABC pass inside `synth` makes it: with `-noabc` the unit
+  alone goes from -3.51 to -0.15 ns with ideal clocks, but the whole design's cell area grows
+  4.0 %, over the utilization the frozen outline allows (`runs/ninth-pass.rst`, Worst path
+  after round one; `scripts/synth_trial.sh`).
   At sign-off, the eighth pass read -0.766 ns on 46 endpoints; its worst path lost 1.72 ns in
   one detoured two-pin net, `_123349_` (the ninth pass's ECO buffers detoured nets on failing
   paths). The rest were the reciprocal multiplier's carry-propagate stage.
@@ -127,6 +129,7 @@ Python 3, and the sign-off command `signoff`, whose verdict SIGNOFF PASS is the 
 | `make ci` | the test command: lock, design, testbench, coverage and mutant checks by `signoff`, model self-test, address-map check, flow to placement, early sign-off on the placed database, floorplan and scan-target check |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make stitch`, `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make gds` | flow stages; each saves `build/aquifer_tf/<stage>.odb` and reruns only when its inputs' content changes; `ECO=0` to `3` sets the number of ECO rounds before the finish (2 by default) |
 | `make views` | hand-off views in `build/aquifer_tf/views`, each read back once by the tool that will use it: GDS with the SRAMs, LEF abstract, Liberty and SPEF per corner, netlist with the SDC of every mode, STIL chain and group definitions |
+| `scripts/synth_trial.sh MODULE stock\|noabc OUT [W=14]` | trial synthesis of one unit alone with and without Yosys's generic ABC pass, timed alone at 7.30 ns |
 | `make check-address-map` | the interface document's table address map against the RTL decode, in simulation (also in `make ci`) |
 | `make checks` | the project's own checks on the final netlist and database (scan shift, MBIST, four-state reset, utilization, clock trees, hold-buffer share, scan targets, IR of the shift and MBIST loads) |
 | `make signoff` | the flow to the views, the whole `signoff` run and the own checks; hours, outside CI |
