@@ -190,7 +190,7 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - ninth-pass
    * - tenth-pass
      - 531b371
-     - global route, detailed route started; the ninth pass again from an empty folder
+     - detailed route; the ninth pass again from an empty folder, with its figures
      - -0.392 after repair; -1.087 at global route (its own parasitics)
      - -2.43 after repair; -101.80 at global route
      - +0.053 at global route (fast)

@@ -44,6 +44,13 @@ parasitics::
     group means within 50 ps, register domain 0.086 ns behind group 3, macro branch offset 1.115 ns
     global route overflow at the end: 39 in 38 gcells
 
-The overflow is the ninth pass's, 39 in 38 gcells. Detailed route started at
-14:06 and had not ended when this record was committed; no ECO round, finish or sign-off ran
-on this pass in this session.
+The overflow is the ninth pass's, 39 in 38 gcells. Detailed route started at 14:06 and ended
+its routing and antenna rounds at about 15:38 with the ninth pass's figures on the flow's
+extraction::
+
+    corner slow: setup WNS -1.794 ns, TNS -22.70 ns, hold WNS 0.030 ns
+    corner fast: setup WNS 2.145 ns, TNS 0.00 ns, hold WNS -0.026 ns
+
+So the stages to detailed route repeat the ninth pass exactly at these thread counts. No ECO
+round, finish or sign-off ran on this pass in this session; the stop ends the run, and a later
+session that finds ``build/aquifer_tf/detail_route.odb`` can start at the ECO.
