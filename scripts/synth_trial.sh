@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Trial synthesis of one unit alone, to compare mappings before a flow change.
 #   scripts/synth_trial.sh MODULE VARIANT OUT_DIR [PARAMS]
-# VARIANT is 'stock' (Yosys's synth with its own generic ABC pass, as the flow runs it) or
-# 'noabc' (synth -noabc). Both then map with the flow's ABC area script against the slow corner.
-# PARAMS are slang overrides such as 'W=14'. The unit is timed alone at 7.30 ns with ideal
-# clocks and no wires; the report gives cell area, WNS and TNS.
+# VARIANT is 'stock' (Yosys's synth with its own generic ABC pass, as the flow's synthesis has
+# it) or 'noabc' (synth -noabc). Both then map with the flow's ABC area script against the slow
+# corner, with the dont-use cells and the clock period of flow/config.mk. PARAMS are slang
+# overrides such as 'W=14'. The unit is timed alone at that period with ideal clocks and no
+# wires; the report gives cell area, WNS and TNS.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,19 +27,31 @@ for f in "$lib" "$script"; do
     [ -f "$f" ] || { echo "missing: $f"; exit 1; }
 done
 
+config_value() {
+    local value
+    value=$(sed -nE "s/^export $1 *= *//p" flow/config.mk)
+    [ -n "$value" ] || { echo "flow/config.mk sets no $1" >&2; exit 1; }
+    echo "$value"
+}
+period_ps=$(config_value ABC_CLOCK_PERIOD_IN_PS)
+dont_use_cells=$(config_value DONT_USE_CELLS)
+dont_use=""
+for cell in $dont_use_cells; do
+    dont_use+=" -dont_use $cell"
+done
+
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))["files"]))')
 overrides=""
 for p in $params; do
     overrides+=" -G $p"
 done
-dont_use="-dont_use sg13g2_lgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_slgcp_1 -dont_use sg13g2_dfrbp_2"
 
 cat > "$out/$variant.ys" <<EOF
 read_slang $files --top $module$overrides
 synth -flatten $synth_args -top $module
-dfflibmap -liberty $lib -dont_use sg13g2_dfrbp_2
+dfflibmap -liberty $lib$dont_use
 opt
-abc -script $script -liberty $lib $dont_use -D 7300
+abc -script $script -liberty $lib$dont_use -D $period_ps
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 tee -o $out/$variant.stat stat -liberty $lib
@@ -50,7 +63,7 @@ cat > "$out/$variant.tcl" <<EOF
 read_liberty $lib
 read_verilog $out/$variant.v
 link_design $module
-create_clock -period 7.3 [get_ports clk]
+create_clock -period [expr {$period_ps / 1000.0}] [get_ports clk]
 report_tns -digits 3
 report_wns -digits 3
 EOF
