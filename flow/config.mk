@@ -45,6 +45,14 @@ export SYNTH_HIERARCHICAL    = 0
 export ABC_AREA              = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 export REMOVE_ABC_BUFFERS    = 1
+
+# Yosys's own generic ABC pass inside synth turned the carry trees of wide subtractions into
+# ripples (40 stages from u_line_fit.ss_ssz to nb_raw, 9.8 ns alone), so it is left out and only
+# the mapping to the kit's cells runs ABC. Adders keep Yosys's Brent-Kung carry tree, smaller
+# than the flow's default Kogge-Stone, and multipliers are Booth-encoded, which wins back part of
+# the area. Placed, the ninth pass's netlist read -0.44 ns and this one +0.01 ns at 0.66 % more
+# utilization.
+export SYNTH_OPERATIONS_ARGS = -noabc -booth
 export NUM_CORES             = 4
 
 # Register arrays keep the RTL's word names, and the SRAM wrappers' pin registers are never merged.
