@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Trial synthesis of one unit alone, to compare mappings before a flow change.
 #   scripts/synth_trial.sh MODULE VARIANT OUT_DIR [PARAMS]
-# VARIANT is 'stock' (Yosys's synth with its own generic ABC pass, as the flow's synthesis has
-# it) or 'noabc' (synth -noabc). Both then map with the flow's ABC area script against the slow
-# corner, with the dont-use cells and the clock period of flow/config.mk. PARAMS are slang
-# overrides such as 'W=14'. The unit is timed alone at that period with ideal clocks and no
-# wires; the report gives cell area, WNS and TNS.
+# VARIANT is 'stock' (Yosys's synth with its own generic ABC pass, the flow's setting up to the
+# eleventh pass), 'noabc' (synth -noabc) or 'flow' (synth with SYNTH_OPERATIONS_ARGS of
+# flow/config.mk). All then map with the flow's ABC area script against the slow corner, with the
+# dont-use cells and the clock period of flow/config.mk. PARAMS are slang overrides such as
+# 'W=14'. The unit is timed alone at that period with ideal clocks and no wires; the report gives
+# cell area, WNS and TNS.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,11 +15,6 @@ variant=${2:?variant: stock or noabc}
 out=$(mkdir -p "${3:?out dir}" && cd "$3" && pwd)
 params=${4:-}
 
-case $variant in
-    stock) synth_args="" ;;
-    noabc) synth_args="-noabc" ;;
-    *) echo "unknown variant: $variant"; exit 1 ;;
-esac
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 lib=$flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -34,6 +30,12 @@ config_value() {
     echo "$value"
 }
 period_ps=$(config_value ABC_CLOCK_PERIOD_IN_PS)
+case $variant in
+    stock) synth_args="" ;;
+    noabc) synth_args="-noabc" ;;
+    flow) synth_args=$(config_value SYNTH_OPERATIONS_ARGS) ;;
+    *) echo "unknown variant: $variant"; exit 1 ;;
+esac
 dont_use_cells=$(config_value DONT_USE_CELLS)
 dont_use=""
 for cell in $dont_use_cells; do
