@@ -83,7 +83,9 @@ $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 ECO_FILES := flow/eco.tcl flow/eco_mend.tcl flow/ties.tcl flow/scan_hops.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/clock_regions.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc
 
 # ECO is the number of ECO rounds before the finish, 0 to 3; 0 takes the routed database itself.
-ECO ?= 2
+# In the eleventh pass the second round left one macro pin over its capacitance limit and one
+# 0.6 ps over its slew limit, which a third round mends.
+ECO ?= 3
 ifeq ($(filter $(ECO),0 1 2 3),)
 $(error ECO must be 0, 1, 2 or 3)
 endif
