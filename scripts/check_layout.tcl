@@ -138,6 +138,8 @@ proc check_clocks {} {
     }
     open_design $database
     set block [ord::get_db_block]
+    # The port budgets count from the built tree's mean arrival, as in the flow's stages.
+    set ::clock_tree_built 1
     read_sdc [file join $root constraints func.sdc]
     unset_timing_derate
     set_propagated_clock [all_clocks]
