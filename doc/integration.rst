@@ -7,11 +7,9 @@ has its register port, clocks, resets and scan pins on the north edge. The block
 Metal1 to TopMetal1 and takes its supply from the chip's TopMetal2 at ten taps on the north and
 south edges.
 
-This release is not signed off. Every figure below is from the fourth full pass (build folder
-``build/run4``, routed without the ECO) unless it says otherwise. The pin table is from the
-fifth pass (``build/run5n``), whose clock pins stand over the gap between ``u_drift0`` and
-``u_drift1``. The open items are listed
-under Known limits.
+This release is not signed off. Every figure below, and the pin table, is from the eleventh full
+pass after its three ECO rounds (build folder ``build/aquifer_tf``, ``runs/eleventh-pass.rst``)
+unless it says otherwise. The open items are listed under Known limits.
 
 Hand-off views
 --------------
@@ -106,7 +104,7 @@ Pins
 
 The tables are generated from the final DEF by ``scripts/pin_table.py``, with this command::
 
-    python3 scripts/pin_table.py build/run5n/final.def -o doc/pins.rst
+    python3 scripts/pin_table.py build/aquifer_tf/final.def -o doc/pins.rst
 
 The pins are placed within their regions by the flow, so a new pass can move them, and the table
 is generated again from that pass's DEF.
@@ -127,7 +125,7 @@ load, which is 1.6 % (19.2 mV) at the load itself. It is measured with ideal sou
 taps, so the chip's own drop from its supply to the taps comes on top of it and must fit the
 chip's share of the budget. The heaviest load is MBIST.
 
-.. list-table:: Static drop at the load, typical corner, 1.2 V (fourth pass)
+.. list-table:: Static drop at the load, typical corner, 1.2 V (eleventh pass)
    :header-rows: 1
 
    * - Load
@@ -137,27 +135,27 @@ chip's share of the budget. The heaviest load is MBIST.
      - VSS drop
      - Measured by
    * - functional (sign-off's workload run)
-     - 77.27 mW
-     - 64.4 mA
-     - passes sign-off
-     - passes sign-off
+     - 83.18 mW
+     - 69.3 mA
+     - at most 0.317 %
+     - at most 0.317 %
      - ``signoff`` ir
    * - MBIST (every macro accessed every cycle)
-     - 144.9 mW
-     - 120.8 mA
-     - 1.533 %
-     - 0.729 %
+     - 151.72 mW
+     - 126.4 mA
+     - 0.423 %
+     - 0.483 %
      - ``scripts/ir_modes.tcl``
    * - shift (random scan data)
-     - 44.8 mW
-     - 37.3 mA
-     - 0.347 %
-     - 0.204 %
+     - 47.48 mW
+     - 39.6 mA
+     - 0.138 %
+     - 0.151 %
      - ``scripts/ir_modes.tcl``
 
 The rail current is the power over 1.2 V. The split between the five taps of a rail was not
-measured. Spread evenly it is about 24 mA a tap at the MBIST load. At 1.25 times the MBIST load
-the VDD drop is about 1.92 %, close to the block's 2 %.
+measured. Spread evenly it is about 25 mA a tap at the MBIST load. At 1.25 times the MBIST load
+the VSS drop is 0.604 %, well inside the block's 2 %.
 
 Clocks
 ------
@@ -195,8 +193,9 @@ hold check. All clocks have 220 ps of setup and 50 ps of hold uncertainty and 5 
 cells and nets.
 
 Port budgets are counted from the mean arrival of the clock at the block's registers, not from
-the clock pin. After routing that mean was 3.895 ns after ``core_clk`` at the slow corner, with
-group means 0.444 ns apart (fourth pass, the project's clock-tree check). A chip clock tree that
+the clock pin. After routing that mean was 3.263 ns after ``core_clk`` at the slow corner, with
+group means 73 ps apart (the project's clock-tree check), and sign-off's mean ``core_clk``
+arrival was 3.257 ns at slow, 2.113 ns at typical and 1.474 ns at fast. A chip clock tree that
 feeds the block has to allow for this insertion delay, which the timing models carry.
 
 Resets
@@ -281,7 +280,7 @@ Scan
 Every flop is a scan flop except the first stages of the four synchronizers. The flops are
 stitched after placement into 32 chains in four groups. Chains 8g to 8g+7 form group g, enter at
 ``scan_in[8g+i]``, leave at ``scan_out[8g+i]`` and shift on ``scan_clkg``. The chains do not
-invert. In the fourth pass they hold 7,970 flops, 247 to 250 a chain.
+invert. In the eleventh pass they hold 9,041 flops, 279 to 285 a chain.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +320,7 @@ The register domain shifts in group 3. The protocol is:
   paths between groups are single-cycle paths.
 
 The SRAM macros are idle in both test modes and are covered by MBIST instead. The gate-level
-shift simulation passed every chain of the fourth pass's final netlist, with every macro idle
+shift simulation passed every chain of the eleventh pass's final netlist, with every macro idle
 throughout.
 
 MBIST
@@ -346,27 +345,23 @@ ports. Firmware runs it through the register port (control page, kind 4):
 
 While BIST is pending or running, candidates are dropped and counted, and a table access or a
 ``CTRL`` write returns ``reg_err``. A second start is ignored. The gate-level MBIST check passed
-on the fourth pass's final netlist, with all fourteen macros passing, and all failing with the
+on the eleventh pass's final netlist, with all fourteen macros passing, and all failing with the
 invert bit. The interface document, section Control page, defines the registers.
 
 Known limits
 ------------
 
-The block is not signed off. The figures in these notes are from the fourth pass, routed
-without the ECO, on which ``signoff`` with every check but drc, coverage and mutants gave SIGNOFF
-FAIL. The open items of the README, section Status, are:
+The block is not signed off. On the eleventh pass after three ECO rounds, ``signoff`` with every
+check but drc, coverage, mutants, frozen and faults found setup, hold, port skew and clock slew
+met in every mode and corner, and these open items, each listed in the README, section Status:
 
-* Timing after routing. Sign-off reads setup -12.529 ns at slow and hold -1.053 ns at slow and
-  -0.982 ns at fast, with 1,008 slew and 229 capacitance misses. The ECO that reads its SPEF
-  back cleared the slew and capacitance misses and left setup at -6.296 ns, but its detailed
-  route stopped with DRT-1010, so no ECO database exists and sign-off has not judged one.
-* Clock trees after routing. Tree nets that cross the middle macro rows go round through the
-  gaps, so the group means are 0.444 ns apart and a group has up to 2.2 ns of skew.
-* ``signoff`` rtl fails because synthesis merged equal registers across the SRAM wrappers. The
-  fix is in synthesis and needs a new netlist.
-* The whole ``signoff`` run of the third pass failed. drc was not run on the fourth pass's GDS.
-* Global routing ends with 21 overflows over the middle macro rows, which the detailed router
-  clears.
+* One read-data pin of ``u_geom2``, ``A_DOUT[1]``, carries 65.69 fF at slow against the macro's
+  limit of 64 fF.
+* Utilization is 54.24 % against the project's own bar of 52 to 54 %.
+* The clock trunks that cross the gap below rows M1 and M2 route round the open core, up to 6.48
+  times their box. Group means, port skew and clock slew still pass.
+* Global routing ends with 3 overflows, which the detailed router clears.
+* drc ran on this GDS in a run of its own; the README gives its result.
 * The cell count is more than twice the plan's estimate.
 
 The views themselves have these limits:
