@@ -3,7 +3,8 @@ Eleventh full pass
 
 Build folder ``build/aquifer_tf``, started empty with ``make route`` and then ``make views`` on
 a checkout of commit 784cbcc (RTL 531b371), at the Makefile's thread counts (4 threads, 14 for
-detailed route and the ECO rounds). The only change against the tenth pass is the synthesis:
+detailed route and the ECO rounds). A second ``make views`` ran the third ECO round, the finish,
+the GDS and the views again with the Makefile of commit 291d687. The only change against the tenth pass is the synthesis:
 ``SYNTH_OPERATIONS_ARGS = -noabc -booth`` in ``flow/config.mk``.
 
 Synthesis

@@ -13,8 +13,8 @@ The picture is the eleventh pass after its third ECO round (`build/aquifer_tf`),
 ## Targets and results
 
 Nothing is signed off. The figures below come from the eleventh pass (`runs/eleventh-pass.rst`:
-RTL 531b371, flow of commit 784cbcc with three ECO rounds as the Makefile now runs them, build
-folder `build/aquifer_tf` started empty, `make route` and then `make views`), from
+RTL 531b371, flow of commit 784cbcc and the third ECO round of commit 291d687, build folder
+`build/aquifer_tf` started empty, `make route` and then `make views` twice), from
 `signoff run --only` on its final database with every check but drc, coverage, mutants, frozen
 and faults (`build/signoff/eleventh_eco3`), from drc in a run of its own
 (`build/signoff/eleventh_eco3_drc`) and from `make -k checks` on the same database. Coverage and
