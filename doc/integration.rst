@@ -361,7 +361,8 @@ met in every mode and corner, and these open items, each listed in the README, s
 * The clock trunks that cross the gap below rows M1 and M2 route round the open core, up to 6.48
   times their box. Group means, port skew and clock slew still pass.
 * Global routing ends with 3 overflows, which the detailed router clears.
-* drc ran on this GDS in a run of its own; the README gives its result.
+* drc passed on this GDS in a run of its own, with the SRAMs as the kit's black boxes and no
+  density check. Coverage, mutants and faults were not run on this pass.
 * The cell count is more than twice the plan's estimate.
 
 The views themselves have these limits:

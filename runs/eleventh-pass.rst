@@ -212,3 +212,7 @@ Own checks (``make -k checks`` on the final database): scan shift through 32 cha
 pass. Utilization fails at 54.24 % (52 to 54). The clock-tree check passes its group means
 (73 ps), register tree (0.041 ns ahead of group 3) and macro branch (1.157 ns) and fails on the
 lower gap crossings (up to 6.48 times their box, C1) and one leaf at 2.12 times its box.
+
+drc ran on the same GDS in a run of its own (``build/signoff/eleventh_eco3_drc``) and passed, 3
+of 3 items in 2,590 s at 4 jobs, with the SRAMs as the kit's black boxes and density not
+checked. Coverage, mutants, frozen and faults were not run on this pass.

@@ -205,6 +205,6 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0.00 after repair; -22.61 at global route; -23.46 routed; 0.00 after the ECO rounds
      - +0.028 (fast, capture, signoff); +0.055 in func, mbist and shift
      - 3 at the end
-     - 0 router violations; antenna passes
+     - 0 router violations; antenna passes; drc passes on the final GDS
      - 1,416,210
      - eleventh-pass

@@ -19,7 +19,8 @@ RTL 531b371, flow of commit 784cbcc and the third ECO round of commit 291d687, b
 and faults (`build/signoff/eleventh_eco3`), from drc in a run of its own
 (`build/signoff/eleventh_eco3_drc`) and from `make -k checks` on the same database. Coverage and
 mutants come from the CI dry run of commit 26d89a7 (`.ci/run` on a clean clone with an empty
-HOME); the RTL and benches have not changed since. `runs/runs.rst` lists the runs.
+HOME); the RTL and benches have not changed since, and the CI dry run of commit 3cb86f9 passed
+both again (3 of 3, 2 of 2) in 13 minutes. `runs/runs.rst` lists the runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -43,7 +44,7 @@ HOME); the RTL and benches have not changed since. `runs/runs.rst` lists the run
 | Global route | no overflow | 3 overflows at the end, single gcells of no capacity beside macro pins (39 in the tenth pass), handed to the detailed router; 827 s | eleventh-pass |
 | Detailed route, antennas | no violation | 0 violations; `signoff` antenna and routing pass (1 of 1, 6 of 6) | eleventh-pass, `signoff --only` (eleventh_eco3) |
 | LVS | `signoff` lvs | pass (12 of 12) | eleventh-pass, `signoff --only` (eleventh_eco3) |
-| DRC | `signoff` drc | running at this commit on the final GDS (`build/signoff/eleventh_eco3_drc`); it passed (3 of 3) on the eighth pass's final GDS | eleventh-pass, eighth-pass |
+| DRC | `signoff` drc | pass (3 of 3) on the final GDS after three ECO rounds (2,590 s at 4 jobs, `build/signoff/eleventh_eco3_drc`); the SRAMs are the kit's black boxes, density not checked | eleventh-pass |
 | Testbench | all runs pass on RTL | 14 of 14 `signoff` bench items | eleventh-pass, `signoff --only` (eleventh_eco3) |
 | Coverage | 90 % of lines and branches | 99.71 % lines, 98.80 % branches | CI dry run of commit 26d89a7 |
 | Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | CI dry run of commit 26d89a7 |
