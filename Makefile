@@ -82,15 +82,16 @@ $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 
 ECO_FILES := flow/eco.tcl flow/eco_mend.tcl flow/ties.tcl flow/scan_hops.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/clock_regions.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc
 
-# ECO is the number of ECO rounds before the finish, 0 to 3; 0 takes the routed database itself.
+# ECO is the number of ECO rounds before the finish, 0 to 4; 0 takes the routed database itself.
 # In the eleventh pass the second round left one macro pin over its capacitance limit and one
-# 0.6 ps over its slew limit, which a third round mends.
-ECO ?= 3
-ifeq ($(filter $(ECO),0 1 2 3),)
-$(error ECO must be 0, 1, 2 or 3)
+# 0.6 ps over its slew limit. The third round mended both, and its reroute lifted a neighbouring
+# read-data pin of the same macro to 65.69 fF (limit 64), which the fourth round mended.
+ECO ?= 4
+ifeq ($(filter $(ECO),0 1 2 3 4),)
+$(error ECO must be 0, 1, 2, 3 or 4)
 endif
-ECO_CHAIN := detail_route eco eco2 eco3
-FINISH_INPUT := $(BUILD)/$(word $(words x $(wordlist 1,$(ECO),x x x)),$(ECO_CHAIN)).odb
+ECO_CHAIN := detail_route eco eco2 eco3 eco4
+FINISH_INPUT := $(BUILD)/$(word $(words x $(wordlist 1,$(ECO),x x x x)),$(ECO_CHAIN)).odb
 
 $(BUILD)/final.stamp: $(FINISH_INPUT) FORCE
 	$(call stamp,$< flow/finish.tcl flow/setup.tcl flow/wire_rc.tcl)
@@ -179,6 +180,7 @@ endef
 $(eval $(call eco_round,eco,detail_route))
 $(eval $(call eco_round,eco2,eco))
 $(eval $(call eco_round,eco3,eco2))
+$(eval $(call eco_round,eco4,eco3))
 
 $(BUILD)/final.odb: export INPUT = $(abspath $(FINISH_INPUT))
 $(BUILD)/final.odb: $(BUILD)/final.stamp
