@@ -8,7 +8,7 @@ Metal1 to TopMetal1 and takes its supply from the chip's TopMetal2 at ten taps o
 south edges.
 
 This release is not signed off. Every figure below, and the pin table, is from the eleventh full
-pass after its three ECO rounds (build folder ``build/aquifer_tf``, ``runs/eleventh-pass.rst``)
+pass after its four ECO rounds (build folder ``build/aquifer_tf``, ``runs/eleventh-pass.rst``)
 unless it says otherwise. The open items are listed under Known limits.
 
 Hand-off views
@@ -351,18 +351,18 @@ invert bit. The interface document, section Control page, defines the registers.
 Known limits
 ------------
 
-The block is not signed off. On the eleventh pass after three ECO rounds, ``signoff`` with every
-check but drc, coverage, mutants, frozen and faults found setup, hold, port skew and clock slew
-met in every mode and corner, and these open items, each listed in the README, section Status:
+The block is not signed off. On the eleventh pass after four ECO rounds, ``signoff`` with every
+check but drc, coverage and mutants found setup, hold, port skew, clock slew and the electrical
+limits met in every mode and corner. These items are open, each listed in the README, section
+Status:
 
-* One read-data pin of ``u_geom2``, ``A_DOUT[1]``, carries 65.69 fF at slow against the macro's
-  limit of 64 fF.
 * Utilization is 54.24 % against the project's own bar of 52 to 54 %.
 * The clock trunks that cross the gap below rows M1 and M2 route round the open core, up to 6.48
   times their box. Group means, port skew and clock slew still pass.
 * Global routing ends with 3 overflows, which the detailed router clears.
-* drc passed on this GDS in a run of its own, with the SRAMs as the kit's black boxes and no
-  density check. Coverage, mutants and faults were not run on this pass.
+* drc passed on the GDS in a run of its own, with the SRAMs as the kit's black boxes and no
+  density check. Coverage and mutants were not run on this pass.
+* No whole ``signoff`` run has judged the block in one go, so it has no SIGNOFF PASS.
 * The cell count is more than twice the plan's estimate.
 
 The views themselves have these limits:

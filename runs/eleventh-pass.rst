@@ -4,7 +4,8 @@ Eleventh full pass
 Build folder ``build/aquifer_tf``, started empty with ``make route`` and then ``make views`` on
 a checkout of commit 784cbcc (RTL 531b371), at the Makefile's thread counts (4 threads, 14 for
 detailed route and the ECO rounds). A second ``make views`` ran the third ECO round, the finish,
-the GDS and the views again with the Makefile of commit 291d687. The only change against the tenth pass is the synthesis:
+the GDS and the views again with the Makefile of commit 291d687, and a third ran the fourth
+round with that of commit 6a68648. The only change against the tenth pass is the synthesis:
 ``SYNTH_OPERATIONS_ARGS = -noabc -booth`` in ``flow/config.mk``.
 
 Synthesis
@@ -155,21 +156,35 @@ through four weak drivers on long nets (slews of 0.75 to 1.47 ns), which round t
 rounds took 1,925, 932 and 809 s. A sign-off run on round two's database
 (``build/signoff/eleventh``) found slack and clocks met and two electrical pins:
 ``u_drift0`` ``A_MEN`` at 0.5958 ns against 0.5952 and ``u_geom2`` ``A_DOUT[0]`` at 68.71 fF
-against 64. The Makefile now runs three rounds by default, and the third mended both; its
-reroute lifted ``u_geom2`` ``A_DOUT[1]`` to 65.69 fF.
+against 64. The third round mended both, and its reroute lifted ``u_geom2`` ``A_DOUT[1]`` to
+65.69 fF. The fourth round (586 s) gave that pin a buffer at the macro and added 3 cells; the
+flow's extraction then read no electrical miss, with setup and hold as after round two. The
+Makefile now runs four rounds by default.
+
+A tighter limit on the macro outputs would let one round catch such pins before they pass 64 fF.
+We tried ``sta::set_pin_capacitance_limit`` at 57.6 fF and at 40 fF on all 560 macro outputs of
+round three's database with sign-off's SPEF in a scratch session; the timer's list of misses
+stayed at the one pin, so the limit of the Liberty view wins and that route does not work.
 
 Sign-off
 --------
 
-``signoff run`` on the finished database of round three, with every check but coverage,
-mutants, frozen, drc and faults (``build/signoff/eleventh_eco3``, 734 s at 8 jobs)::
+``signoff run`` on the finished database of round four, with every check but drc, coverage and
+mutants (``build/signoff/eleventh_final``, 940 s at 8 jobs)::
 
-    SIGNOFF FAIL aquifer_tf (not signed off): 23 passed; failed: slack, clocks, record; open: electrical; not applicable: rebuilt, levels; not run: coverage, mutants, frozen, drc, faults
+    SIGNOFF PARTIAL aquifer_tf (not signed off): 27 passed; not applicable: frozen, rebuilt, levels, faults; not run: coverage, mutants, drc
 
-Slack and clocks fail only because their pending rows had nothing left under them ("nothing
-fails under the pending row: remove the row"), so the rows were removed. Record failed on
-figures that moved since the eighth pass (setup slack, synthesized cells, excepted endpoints)
-and was renewed with ``--record`` (``build/signoff/eleventh_record``).
+An earlier run on round four (``build/signoff/eleventh_eco4``) is not a record: a ``make -k
+checks`` started before the Makefile's default went to four rounds finished the database again
+from round three while that run was reading it, and a run of electrical alone after it
+(``build/signoff/eleventh_eco4_electrical``) read round three's database (65.69 fF). The
+database was finished again from round four and every check run again.
+
+On round three's database (``build/signoff/eleventh_eco3``) slack and clocks had failed in the
+same way and electrical was open on ``A_DOUT[1]``; the three pending rows went as each check
+found nothing under it. Record had failed on figures that moved since the eighth pass and was
+renewed with ``--record`` on round three (``build/signoff/eleventh_record``); round four's run
+passes it.
 
 .. list-table::
    :header-rows: 1
@@ -196,23 +211,22 @@ and was renewed with ``--record`` (``build/signoff/eleventh_record``).
      - +0.251
    * - capture
      - +1.369
-     - +0.028
+     - +0.027
      - +0.074
      - +0.176
 
 Port skew is 0.273 ns (at most 0.5), clock slew 104.9 ps, power 83.18 mW and static drop
-0.317 %. The one open item is electrical: ``u_geom2.g_256x64.u_macro/A_DOUT[1]`` at 65.69 fF
-against 64 in every mode at slow. The read-data pins of ``u_geom2`` sit at the west end of
-row M1 and drive the buffers that repair placed 150 to 190 um along their wires, each near the
-limit; a buffer at one pin reroutes its neighbours.
+0.317 %.
 
-Own checks (``make -k checks`` on the final database): scan shift through 32 chains of 279 to
+Own checks (``make -k checks`` on the final database of round four): scan shift through 32 chains of 279 to
 285 flops, March C- on all 14 macros, the four-state reset check, scan targets, hold share
 (2.83 %, 2,453 cells) and IR of the shift (0.138 / 0.151 %) and MBIST loads (0.423 / 0.483 %)
 pass. Utilization fails at 54.24 % (52 to 54). The clock-tree check passes its group means
 (73 ps), register tree (0.041 ns ahead of group 3) and macro branch (1.157 ns) and fails on the
 lower gap crossings (up to 6.48 times their box, C1) and one leaf at 2.12 times its box.
 
-drc ran on the same GDS in a run of its own (``build/signoff/eleventh_eco3_drc``) and passed, 3
-of 3 items in 2,590 s at 4 jobs, with the SRAMs as the kit's black boxes and density not
-checked. Coverage, mutants, frozen and faults were not run on this pass.
+drc ran on round three's GDS in a run of its own (``build/signoff/eleventh_eco3_drc``) and
+passed, 3 of 3 items in 2,590 s at 4 jobs, with the SRAMs as the kit's black boxes and density
+not checked. On round four's GDS (``build/signoff/eleventh_eco4_drc``) it passed again, 3 of 3 items in
+2,789 s at 4 jobs. Coverage and
+mutants were not run on this pass; the CI dry run of commit 3cb86f9 ran them on the same RTL.

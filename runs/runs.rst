@@ -200,11 +200,11 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - tenth-pass
    * - eleventh-pass
      - 531b371
-     - synthesis without Yosys's generic ABC pass and with Booth multipliers; detailed route, three ECO rounds, GDS and views; sign-off without drc, coverage, mutants, frozen and faults
-     - +0.024 after repair; -0.561 at global route; -0.965 routed (flow, extracted); +0.203 after three ECO rounds (signoff, every mode)
+     - synthesis without Yosys's generic ABC pass and with Booth multipliers; detailed route, four ECO rounds, GDS and views; sign-off without coverage and mutants, drc in a run of its own
+     - +0.024 after repair; -0.561 at global route; -0.965 routed (flow, extracted); +0.203 after three and four ECO rounds (signoff, every mode)
      - 0.00 after repair; -22.61 at global route; -23.46 routed; 0.00 after the ECO rounds
-     - +0.028 (fast, capture, signoff); +0.055 in func, mbist and shift
+     - +0.027 (fast, capture, signoff); +0.055 in func, mbist and shift
      - 3 at the end
-     - 0 router violations; antenna passes; drc passes on the final GDS
-     - 1,416,210
+     - 0 router violations; antenna passes; drc passes on the GDS of rounds three and four
+     - 1,416,254
      - eleventh-pass

@@ -5,51 +5,51 @@ Aquifer-TF is the 2D and 3D track fitter of a Level-1 drift-chamber trigger: one
 circle through the beam line to the five axial superlayers and a line in (s, z) to the four stereo
 superlayers, and returns a 104-bit track word 54 cycles later.
 
-![eleventh pass, routed with three ECO rounds](doc/layout.png)
+![eleventh pass, routed with four ECO rounds](doc/layout.png)
 
-The picture is the eleventh pass after its third ECO round (`build/aquifer_tf`), drawn with
+The picture is the eleventh pass after its fourth ECO round (`build/aquifer_tf`), drawn with
 `scripts/layout_png.py` (the `make picture` script) from its DEF.
 
 ## Targets and results
 
 Nothing is signed off. The figures below come from the eleventh pass (`runs/eleventh-pass.rst`:
-RTL 531b371, flow of commit 784cbcc and the third ECO round of commit 291d687, build folder
-`build/aquifer_tf` started empty, `make route` and then `make views` twice), from
-`signoff run --only` on its final database with every check but drc, coverage, mutants, frozen
-and faults (`build/signoff/eleventh_eco3`), from drc in a run of its own
-(`build/signoff/eleventh_eco3_drc`) and from `make -k checks` on the same database. Coverage and
+RTL 531b371, flow of commit 784cbcc, the third ECO round with the Makefile of commit 291d687
+and the fourth with that of commit 6a68648, build folder `build/aquifer_tf` started empty,
+`make route` and then `make views` three times), from
+`signoff run --only` on its final database with every check but drc, coverage and mutants
+(`build/signoff/eleventh_final`), from drc in a run of its own (`build/signoff/eleventh_eco4_drc`) and from `make -k checks` on the same database. Coverage and
 mutants come from the CI dry run of commit 26d89a7 (`.ci/run` on a clean clone with an empty
 HOME); the RTL and benches have not changed since, and the CI dry run of commit 3cb86f9 passed
 both again (3 of 3, 2 of 2) in 13 minutes. `runs/runs.rst` lists the runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 137 MHz (7.30 ns) at the slow corner | met: sign-off setup +0.203 ns at slow in func and mbist, +1.369 ns in shift and capture; -0.965 ns routed before the ECO (flow extraction) | eleventh-pass, `signoff --only` (eleventh_eco3) |
-| Hold | met at slow and fast in every mode | met in all four modes at all three corners: worst +0.028 ns at fast in capture, +0.055 ns in func, mbist and shift | eleventh-pass, `signoff --only` (eleventh_eco3) |
-| ECO | the last misses mended on the routed database | three scripted rounds on sign-off's SPEF (`make views`): 285, 13 and 6 cells added, each routed again with 0 violations; setup -0.965, -0.243 and +0.203 ns on the flow's extraction before and after rounds one and two; 91 slew and capacitance pins on sign-off's SPEF before the rounds, then 9, 2 and 1 on the flow's extraction | eleventh-pass |
-| Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload` on RTL 531b371 (`signoff` bench, eleventh_eco3) |
+| Core clock | 137 MHz (7.30 ns) at the slow corner | met: sign-off setup +0.203 ns at slow in func and mbist, +1.369 ns in shift and capture; -0.965 ns routed before the ECO (flow extraction) | eleventh-pass, `signoff --only` (eleventh_final) |
+| Hold | met at slow and fast in every mode | met in all four modes at all three corners: worst +0.027 ns at fast in capture, +0.055 ns in func, mbist and shift | eleventh-pass, `signoff --only` (eleventh_final) |
+| ECO | the last misses mended on the routed database | four scripted rounds on sign-off's SPEF (`make views`): 285, 13, 6 and 3 cells added, each routed again with 0 violations; setup -0.965, -0.243 and +0.203 ns on the flow's extraction before and after rounds one and two; 91 slew and capacitance pins on sign-off's SPEF before the rounds, then 9, 2, 1 and 0 on the flow's extraction | eleventh-pass |
+| Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload` on RTL 531b371 (`signoff` bench, eleventh_final) |
 | Latency | constant, at most 56 cycles | 54 cycles for every track | testbench `workload` on RTL 531b371 |
 | Register access | the interface document's bound | at most eleven core cycles for a table access (seven without a wait), checked by the testbench's access-time monitor | testbench `regs` on RTL 531b371 |
 | Cells | about 31,000 (FIT_WIDTH 14 to 18); planned 72,000 since the trial synthesis | 73,843 logic cells (sign-off size passes) | eleventh-pass, `signoff --only size` |
 | Outline | 1.6:1, 53 % utilization; die area 4.50 to 4.60 mm2 | frozen: 2714.88 x 1693.44 um die (1.603, 4.598 mm2), core 2616.00 x 1595.16 um; 50 % placed, 54.12 % at global route, 54.24 % routed after the ECO rounds, over the own check's 54 % | eleventh-pass, `scripts/check_layout.tcl` |
 | Scan | 32 chains within 5 %, groups of 8 chains, none over 30 %; a synchronizer's first stage outside the chains, feeding its second stage alone | pass: chains of 279 to 285 (2.15 %), groups 24.7 / 25.1 / 25.2 / 25.0 %, the four synchronizers clean | eleventh-pass, `scripts/check_scan.py` |
-| Port registers | sign-off clocks: within 0.5 ns of the clock's mean | met: port skew 0.273 ns at slow | eleventh-pass, `signoff --only` (eleventh_eco3) |
-| Clock-pin slew | at most 150 ps at typical | met: 104.9 ps | eleventh-pass, `signoff --only` (eleventh_eco3) |
+| Port registers | sign-off clocks: within 0.5 ns of the clock's mean | met: port skew 0.273 ns at slow | eleventh-pass, `signoff --only` (eleventh_final) |
+| Clock-pin slew | at most 150 ps at typical | met: 104.9 ps | eleventh-pass, `signoff --only` (eleventh_final) |
 | Group trees | means within 100 ps at the slow corner | 73 ps routed | eleventh-pass, `scripts/check_layout.tcl` |
 | Tree detours | no tree net but a trunk across rows M1 and M2; trunks at most 1.5 times their box | none across; the lower gap crossings up to 6.48 times their box, round the open core east of row M1 (C1); worst other tree net 2.12 times its box (`clknet_leaf_126_clock_tap_group0_upper_regs`, at most 2.0) | eleventh-pass, `scripts/check_layout.tcl` |
 | Macro branch, register tree | macro branch 1.0 to 1.2 ns before the mean register arrival; register tree within 100 ps of group 3 | 1.157 ns; 0.041 ns ahead of group 3, routed | eleventh-pass, `scripts/check_layout.tcl` |
-| RTL against netlist, equivalence, structure, crossings, gate-level bench | `signoff` rtl, equiv, structure, crossings, gatesim | pass (7 of 7, 6 of 6, 7 of 7, 10 of 10, 20 of 20); rtl rests on random cycles for 37 of 31,136 compare points of the lane squares | eleventh-pass, `signoff --only` (eleventh_eco3) |
+| RTL against netlist, equivalence, structure, crossings, gate-level bench | `signoff` rtl, equiv, structure, crossings, gatesim | pass (7 of 7, 6 of 6, 7 of 7, 10 of 10, 20 of 20); rtl rests on random cycles for 37 of 31,136 compare points of the lane squares | eleventh-pass, `signoff --only` (eleventh_final) |
 | Scan shift, MBIST, reset in simulation | pass on the final netlist | pass: 32 chains of 279 to 285 shift, 14 macros pass March C- and fail with the invert bit, control outputs known after reset | eleventh-pass, `scripts/gate_sim.py` |
 | Hold buffers | under 10 % of cell area | 2.83 % (2,453 cells, 40,038 um2) | eleventh-pass, `scripts/check_layout.tcl` |
 | Global route | no overflow | 3 overflows at the end, single gcells of no capacity beside macro pins (39 in the tenth pass), handed to the detailed router; 827 s | eleventh-pass |
-| Detailed route, antennas | no violation | 0 violations; `signoff` antenna and routing pass (1 of 1, 6 of 6) | eleventh-pass, `signoff --only` (eleventh_eco3) |
-| LVS | `signoff` lvs | pass (12 of 12) | eleventh-pass, `signoff --only` (eleventh_eco3) |
-| DRC | `signoff` drc | pass (3 of 3) on the final GDS after three ECO rounds (2,590 s at 4 jobs, `build/signoff/eleventh_eco3_drc`); the SRAMs are the kit's black boxes, density not checked | eleventh-pass |
-| Testbench | all runs pass on RTL | 14 of 14 `signoff` bench items | eleventh-pass, `signoff --only` (eleventh_eco3) |
+| Detailed route, antennas | no violation | 0 violations; `signoff` antenna and routing pass (1 of 1, 6 of 6) | eleventh-pass, `signoff --only` (eleventh_final) |
+| LVS | `signoff` lvs | pass (12 of 12) | eleventh-pass, `signoff --only` (eleventh_final) |
+| DRC | `signoff` drc | pass (3 of 3) on the final GDS after four ECO rounds (2,789 s at 4 jobs, `build/signoff/eleventh_eco4_drc`) and after three (2,590 s); the SRAMs are the kit's black boxes, density not checked | eleventh-pass |
+| Testbench | all runs pass on RTL | 14 of 14 `signoff` bench items | eleventh-pass, `signoff --only` (eleventh_final) |
 | Coverage | 90 % of lines and branches | 99.71 % lines, 98.80 % branches | CI dry run of commit 26d89a7 |
 | Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | CI dry run of commit 26d89a7 |
-| Static IR drop | 1.6 % at the load per rail | `signoff` ir pass (2 of 2), 0.317 % (3.80 mV) on the functional load of 83.2 mW; shift 0.138 % VDD / 0.151 % VSS (47.5 mW), MBIST 0.423 % VDD / 0.483 % VSS (151.7 mW) | eleventh-pass, `scripts/ir_modes.tcl`, `signoff --only` (eleventh_eco3) |
-| Electrical | `signoff` electrical | 1 pin over its capacitance limit at slow in every mode, `u_geom2` `A_DOUT[1]` 65.69 fF against 64; slew and fanout met | eleventh-pass, `signoff --only` (eleventh_eco3) |
+| Static IR drop | 1.6 % at the load per rail | `signoff` ir pass (2 of 2), 0.317 % (3.80 mV) on the functional load of 83.2 mW; shift 0.138 % VDD / 0.151 % VSS (47.5 mW), MBIST 0.423 % VDD / 0.483 % VSS (151.7 mW) | eleventh-pass, `scripts/ir_modes.tcl`, `signoff --only` (eleventh_final) |
+| Electrical | `signoff` electrical | met: slew, capacitance and fanout in every mode and corner; the third round had left `u_geom2` `A_DOUT[1]` at 65.69 fF against 64, which the fourth buffered at its pin | eleventh-pass, `signoff --only` (eleventh_final) |
 
 ## Status
 
@@ -59,31 +59,30 @@ constraints for the four modes, scan groups balanced by pipeline stage, and the 
 synthesis to GDS with hand-off views that are read back once each. RTL freeze is declared at
 commit 32de1ea, with three changes after it, each with its reason (`doc/plan.rst`, RTL freeze).
 
-Sign-off of the eleventh pass after three ECO rounds (`build/signoff/eleventh_eco3`):
+Sign-off of the eleventh pass after four ECO rounds (`build/signoff/eleventh_final`, every check
+but drc, coverage and mutants):
 
-    SIGNOFF FAIL aquifer_tf (not signed off): 23 passed; failed: slack, clocks, record; open: electrical; not applicable: rebuilt, levels; not run: coverage, mutants, frozen, drc, faults
+    SIGNOFF PARTIAL aquifer_tf (not signed off): 27 passed; not applicable: frozen, rebuilt, levels, faults; not run: coverage, mutants, drc
 
-Slack and clocks failed there only because their pending rows had nothing left under them; the
-rows are removed. Record was renewed from this pass (`runs/signoff.csv`). Setup, hold, port
-skew and clock slew are met in every mode for the first time. The change that did it is in
-synthesis: Yosys's generic ABC pass inside `synth` mapped wide subtractions as ripples (40
-stages on the ninth pass's worst path), so the flow now synthesizes with `-noabc -booth`
-(`flow/config.mk`, `runs/eleventh-pass.rst`, Synthesis).
+Every `signoff` check of the block now passes on this pass: these 27, drc in a run of its own
+and coverage and mutants in the CI dry run on the same RTL. That is not yet SIGNOFF PASS, which
+needs one whole run. Setup, hold, port skew, clock slew and the electrical limits are met in
+every mode for the first time. The change that did it is in synthesis: Yosys's generic ABC pass
+inside `synth` mapped wide subtractions as ripples (40 stages on the ninth pass's worst path),
+so the flow now synthesizes with `-noabc -booth` (`flow/config.mk`, `runs/eleventh-pass.rst`,
+Synthesis). The project's own checks still fail on utilization and the clock-tree detours.
 
 Open (each failing item stands in `signoff/pending`):
 
-* Electrical: one read-data pin of `u_geom2` at 65.69 fF against 64. That macro's read-data
-  pins drive buffers placed 150 to 190 um along their wires, each near the limit, and a buffer
-  at one pin reroutes its neighbours (round two left `A_DOUT[0]` at 68.71 fF, round three mended
-  it and lifted `A_DOUT[1]`).
 * Utilization: 54.24 % routed against the own check's 52 to 54 %. Synthesis without the
   generic ABC pass costs 0.66 % at placement; hold buffers take 0.96 %.
 * Own clock-tree check: the lower gap crossings up to 6.48 times their box (C1) and one leaf
   at 2.12. Group means, macro branch and register tree pass.
 * Global routing ends with 3 overflows, which the detailed router clears.
 * The whole `make signoff` from a clean checkout has not been run as one command with
-  `--record`: this pass ran its stages with `make route` and `make views`, and sign-off in two
-  runs of its own. Coverage, mutants and faults were not run on it.
+  `--record`: this pass ran its stages with `make route` and `make views`, and sign-off in
+  runs of its own. Coverage and mutants were not run on it (the CI dry run ran them on the same
+  RTL).
 * Issue 10's release: views from a signed-off database and release 1.0.
 * The cell count is more than twice the requirements' estimate; the two solvers take most of
   it (`runs/trial-synthesis.rst`).
