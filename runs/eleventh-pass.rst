@@ -178,7 +178,8 @@ An earlier run on round four (``build/signoff/eleventh_eco4``) is not a record: 
 checks`` started before the Makefile's default went to four rounds finished the database again
 from round three while that run was reading it, and a run of electrical alone after it
 (``build/signoff/eleventh_eco4_electrical``) read round three's database (65.69 fF). The
-database was finished again from round four and every check run again.
+database was finished again from round four (``make final gds``, the same GDS size and the same
+pin table) and every check run again.
 
 On round three's database (``build/signoff/eleventh_eco3``) slack and clocks had failed in the
 same way and electrical was open on ``A_DOUT[1]``; the three pending rows went as each check

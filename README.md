@@ -15,9 +15,10 @@ The picture is the eleventh pass after its fourth ECO round (`build/aquifer_tf`)
 Nothing is signed off. The figures below come from the eleventh pass (`runs/eleventh-pass.rst`:
 RTL 531b371, flow of commit 784cbcc, the third ECO round with the Makefile of commit 291d687
 and the fourth with that of commit 6a68648, build folder `build/aquifer_tf` started empty,
-`make route` and then `make views` three times), from
+`make route`, then `make views` and a last `make final gds`, as the record tells), from
 `signoff run --only` on its final database with every check but drc, coverage and mutants
-(`build/signoff/eleventh_final`), from drc in a run of its own (`build/signoff/eleventh_eco4_drc`) and from `make -k checks` on the same database. Coverage and
+(`build/signoff/eleventh_final`), from drc in a run of its own
+(`build/signoff/eleventh_eco4_drc`) and from `make -k checks` on the same database. Coverage and
 mutants come from the CI dry run of commit 26d89a7 (`.ci/run` on a clean clone with an empty
 HOME); the RTL and benches have not changed since, and the CI dry run of commit 3cb86f9 passed
 both again (3 of 3, 2 of 2) in 13 minutes. `runs/runs.rst` lists the runs.
