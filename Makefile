@@ -90,8 +90,9 @@ ECO ?= 4
 ifeq ($(filter $(ECO),0 1 2 3 4),)
 $(error ECO must be 0, 1, 2, 3 or 4)
 endif
-ECO_CHAIN := detail_route eco eco2 eco3 eco4
-FINISH_INPUT := $(BUILD)/$(word $(words x $(wordlist 1,$(ECO),x x x x)),$(ECO_CHAIN)).odb
+ECO_ROUNDS := eco eco2 eco3 eco4
+ECO_CHAIN := detail_route $(ECO_ROUNDS)
+FINISH_INPUT := $(BUILD)/$(word $(words x $(wordlist 1,$(ECO),$(ECO_ROUNDS))),$(ECO_CHAIN)).odb
 
 $(BUILD)/final.stamp: $(FINISH_INPUT) FORCE
 	$(call stamp,$< flow/finish.tcl flow/setup.tcl flow/wire_rc.tcl)
