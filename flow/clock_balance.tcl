@@ -86,12 +86,17 @@ proc register_mean {arrivals} {
 # arrive 1.0 to 1.2 ns before the mean register arrival (clock plan, R10). The prefix keeps the
 # names of each stage's cells apart. Returns the spread of the group means, the register
 # domain's lag behind group 3 and the macro branch's offset.
+#
+# The register tree is mostly its padding chain beside the multiplexer, whose delay hardly
+# changes from the placement estimate to global route, while the group trees lose about 0.2 ns.
+# A register tree that stands behind the groups therefore sets their target as well, because
+# padding can delay a tree but never advance it.
 proc balance_clock_trees {prefix} {
     global arrivals
     set padding 0
     for {set round 0} {$round < 12} {incr round} {
         set target [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {dict get $arrivals $group}] \
-            [expr {[dict get $arrivals macro] + 1.1}]]
+            [dict get $arrivals reg] [expr {[dict get $arrivals macro] + 1.1}]]
         set early [lmap group {0 1 2 3} {expr {$target - [dict get $arrivals $group] > 0.08 ? $group : [continue]}}]
         if {![llength $early]} {
             break

@@ -92,6 +92,69 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $build congestion.rpt] -verbose
 
+# LOWER GAP CROSSINGS
+# The signal nets take every vertical track of the gap under the clock multiplexers, and the
+# router sent the lower gap crossings round the open core east of row M1 instead (about six
+# times their box in the eleventh pass). The crossings are therefore routed again into a gap
+# cleared of signal nets: each signal net through the gap keeps one pin while the crossings are
+# routed, and is routed round them once its pins are back.
+source [file join [file dirname [info script]] clock_regions.tcl]
+set regions [clock_regions]
+lassign [dict get $regions gap] gap_left gap_right
+set gap_bottom [dict get $regions bottom]
+set gap_top [dict get $regions top]
+set crossings {}
+set held {}
+foreach net [$block getNets] {
+    if {[string match clock_trunk_*_lower_gap [$net getName]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend crossings $iterm $net
+            }
+        }
+        continue
+    }
+    if {[$net isSpecial]} {
+        continue
+    }
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMax] > $gap_left && [$box xMin] < $gap_right && [$box yMax] > $gap_bottom && [$box yMin] < $gap_top} {
+            set iterms [$net getITerms]
+            if {![llength [$net getBTerms]]} {
+                set iterms [lrange $iterms 1 end]
+            }
+            foreach iterm $iterms {
+                lappend held $iterm $net
+            }
+            break
+        }
+    }
+}
+puts "lower gap crossings: [expr {[llength $crossings] / 2}], signal pins held out of the gap: [expr {[llength $held] / 2}]"
+
+proc route_pins {pins connect} {
+    global build
+    global_route -start_incremental
+    foreach {iterm net} $pins {
+        if {$connect} {
+            $iterm connect $net
+        } else {
+            $iterm disconnect
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file [file join $build congestion.rpt]
+}
+
+route_pins [concat $held $crossings] 0
+route_pins $crossings 1
+route_pins $held 1
+
+# Disconnecting and connecting the pins marks their nets for a new estimate, and the padding's
+# insert_buffer below stops on those marks (EST-0104). A placement estimate clears them, which
+# the routed estimate does not.
+estimate_parasitics -placement
+
 # CLOCK TREES WITH GLOBAL-ROUTE PARASITICS
 # The clock stage balanced the trees with placement parasitics: group means within 56 ps and the
 # register tree 85 ps behind group 3 in the fifth pass, which stood 0.469 and 0.142 ns apart
