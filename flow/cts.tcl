@@ -217,46 +217,6 @@ foreach net [$block getNets] {
 }
 puts "clock nets split for fanout: $split_nets, new buffers: $split_buffers"
 
-# LEAF BUFFER SIZE
-# The tree builder gives every level buf_16, and a leaf buffer drives at most 8 clock pins
-# within 60 um. On the eleventh pass's tree the 835 leaf buffers held 37,900 um2, and with
-# buf_8 in their place the group means moved by at most 11 ps and the median leaf slew at
-# the slow corner went from 39 to 52 ps. A leaf whose loads would then see more than 80 ps
-# (with placement parasitics; sign-off allows 150 ps at typical) keeps its buf_16: those are
-# the few that reach a clock gate over a long wire.
-proc leaf_load_slew {inst} {
-    set worst 0.0
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-            set worst [expr {max($worst, $slew)}]
-        }
-    }
-    return $worst
-}
-set leaf_limit 0.080                         ;# ns, as the timer reports slews
-set small_leaf [[ord::get_db] findMaster sg13g2_buf_8]
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
-        lappend leaves $inst
-        $inst swapMaster $small_leaf
-    }
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set kept 0
-foreach inst $leaves {
-    if {[leaf_load_slew $inst] > $leaf_limit} {
-        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-        incr kept
-    }
-}
-if {$kept} {
-    estimate_parasitics -placement
-}
-puts "leaf buffers: [expr {[llength $leaves] - $kept}] of [llength $leaves] as buf_8, $kept keep buf_16 for slew"
-
 # MACRO LEAF BUFFERS
 # Each macro gets a buffer in the channel in front of its clock pins, driving its functional
 # and BIST clock. The tree to these buffers is built in the next stage, in a session of its
