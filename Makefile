@@ -82,16 +82,16 @@ $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 
 ECO_FILES := flow/eco.tcl flow/eco_mend.tcl flow/ties.tcl flow/scan_hops.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/tree_arrivals.tcl flow/clock_regions.tcl flow/electrical.tcl flow/antennas.tcl flow/report.tcl flow/netlist.tcl flow/parasitics.tcl flow/setup.tcl flow/wire_rc.tcl constraints/func.sdc constraints/common.sdc
 
-# ECO is the number of ECO rounds before the finish, 0 to 6; 0 takes the routed database itself.
+# ECO is the number of ECO rounds before the finish, 0 to 7; 0 takes the routed database itself.
 # In the eleventh pass the second round left one macro pin over its capacitance limit and one
 # 0.6 ps over its slew limit. The third round mended both, and its reroute lifted a neighbouring
 # read-data pin of the same macro to 65.69 fF (limit 64), which the fourth round mended. The
-# fifth and sixth rounds read the extraction with a margin (below).
-ECO ?= 6
-ifeq ($(filter $(ECO),0 1 2 3 4 5 6),)
-$(error ECO must be 0, 1, 2, 3, 4, 5 or 6)
+# fifth to seventh rounds read the extraction with a margin (below).
+ECO ?= 7
+ifeq ($(filter $(ECO),0 1 2 3 4 5 6 7),)
+$(error ECO must be 0 to 7)
 endif
-ECO_ROUNDS := eco eco2 eco3 eco4 eco5 eco6
+ECO_ROUNDS := eco eco2 eco3 eco4 eco5 eco6 eco7
 ECO_CHAIN := detail_route $(ECO_ROUNDS)
 FINISH_INPUT := $(BUILD)/$(word $(words x $(wordlist 1,$(ECO),$(ECO_ROUNDS))),$(ECO_CHAIN)).odb
 
@@ -184,15 +184,16 @@ $(eval $(call eco_round,eco2,eco))
 $(eval $(call eco_round,eco3,eco2))
 $(eval $(call eco_round,eco4,eco3))
 
-# The fifth and sixth rounds read sign-off's extraction with the slow corner's capacitance 2 %
+# The fifth to seventh rounds read sign-off's extraction with the slow corner's capacitance 2 %
 # higher, so that they mend what stands within 2 % of a capacitance limit and repair setup with
 # about 0.06 ns of margin. In the thirteenth pass sign-off read
 # u_table_access.table_row_data[127]$$_DFF_P_/Q at 300.6 fF against its 300 fF limit after the
 # fourth round, whose timer read 300.5 to 300.6 fF on the same extraction and counted no miss
 # (for a reason not found), so that round mended nothing. The fifth round mended it, and its
 # route left u_reg_core.table_data[24] to u_drift2.din_q[24] at -0.065 ns on the flow's
-# extraction, which the sixth round mends. The fast corner, which sets hold, keeps its
-# extraction as it is.
+# extraction, which the sixth round mended (+0.129 ns); its route left _152079_/Y at 2.58 ns of
+# slew against 2.51, for the seventh. The fast corner, which sets hold, keeps its extraction as
+# it is.
 define eco_margin_round
 $(BUILD)/$(1).stamp: $(BUILD)/$(2).odb FORCE
 	$$(call stamp,$$< $$(ECO_FILES))
@@ -212,6 +213,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 endef
 $(eval $(call eco_margin_round,eco5,eco4))
 $(eval $(call eco_margin_round,eco6,eco5))
+$(eval $(call eco_margin_round,eco7,eco6))
 
 $(BUILD)/final.odb: export INPUT = $(abspath $(FINISH_INPUT))
 $(BUILD)/final.odb: $(BUILD)/final.stamp
