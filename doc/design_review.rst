@@ -552,6 +552,14 @@ findings and where they stand:
   slightly shifted reference until sign-off reads the constraints again. Open.
 * Levelling uses the slow corner only. Open.
 
+Found by sign-off in the thirteenth pass, after the review above: the fourth round reads
+sign-off's extraction and counted no capacitance miss, while sign-off read
+``u_table_access.table_row_data[127]$_DFF_P_/Q`` at 300.6 fF against its 300 fF limit (the
+flow's timer read 300.5 to 300.6 fF on the same SPEF; why it counted no miss was not found).
+A round that sees no miss mends nothing, so no number of plain rounds could reach it. Fixed by a
+fifth round on the same extraction with the slow corner's capacitance 2 % higher (Makefile,
+ECO rounds), which then showed 2 capacitance misses and setup at -0.014 ns, and mended them.
+
 Lower gap crossings at global route
 -----------------------------------
 
@@ -566,4 +574,8 @@ advance it. Letting a late register tree set the group target as well met every 
 route (register tree 0.076 ns after group 3, macro branch 1.171 ns early). Routed, and after
 two ECO rounds, the crossings stayed at 1.00 to 1.01 times their box and the own clock-tree
 check passed (group means within 44 ps, register tree 0.021 ns after group 3, macro branch
-1.183 ns early). Neither change has had a sign-off run, so neither is in the flow yet. Open.
+1.183 ns early). Both changes are in the flow from commit dff9d04, and the thirteenth pass
+(``runs/thirteenth-pass.rst``), one ``make signoff`` from an empty build folder, gave the same
+figures at every stage; the own clock-tree check passes on its final database with the same
+figures. Closed, with one weakness left: the five crossings run side by side on Metal4 beside
+the VDD strap's via stacks, and their coupling to each other was not studied.

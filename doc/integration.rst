@@ -7,10 +7,11 @@ has its register port, clocks, resets and scan pins on the north edge. The block
 Metal1 to TopMetal1 and takes its supply from the chip's TopMetal2 at ten taps on the north and
 south edges.
 
-This is release 1.0. Every figure below, and the pin table, is from the twelfth full pass, one
-``make signoff`` from an empty build folder (``runs/twelfth-pass.rst``), unless it says
-otherwise. Its layout is the eleventh pass's to the byte of the DEF, so figures marked as the
-eleventh pass's hold for it too. The open items are listed under Known limits.
+This is release 1.1. Every figure below, and the pin table, is from the thirteenth full pass
+(``runs/thirteenth-pass.rst``), unless it says otherwise. Against release 1.0 (the twelfth
+pass) its clock trunks no longer detour below rows M1 and M2, its mean clock insertion is about
+0.4 ns shorter, and the pins are where they were (the pin table generated from its DEF is the
+same). The open items are listed under Known limits.
 
 Hand-off views
 --------------
@@ -126,7 +127,7 @@ load, which is 1.6 % (19.2 mV) at the load itself. It is measured with ideal sou
 taps, so the chip's own drop from its supply to the taps comes on top of it and must fit the
 chip's share of the budget. The heaviest load is MBIST.
 
-.. list-table:: Static drop at the load, typical corner, 1.2 V (eleventh pass)
+.. list-table:: Static drop at the load, typical corner, 1.2 V
    :header-rows: 1
 
    * - Load
@@ -136,27 +137,27 @@ chip's share of the budget. The heaviest load is MBIST.
      - VSS drop
      - Measured by
    * - functional (sign-off's workload run)
-     - 83.18 mW
-     - 69.3 mA
-     - at most 0.317 %
-     - at most 0.317 %
+     - 82.67 mW
+     - 68.9 mA
+     - at most 0.316 %
+     - at most 0.316 %
      - ``signoff`` ir
    * - MBIST (every macro accessed every cycle)
-     - 151.72 mW
-     - 126.4 mA
+     - 151.29 mW
+     - 126.1 mA
      - 0.423 %
-     - 0.483 %
+     - 0.482 %
      - ``scripts/ir_modes.tcl``
    * - shift (random scan data)
-     - 47.48 mW
-     - 39.6 mA
+     - 47.41 mW
+     - 39.5 mA
      - 0.138 %
      - 0.151 %
      - ``scripts/ir_modes.tcl``
 
 The rail current is the power over 1.2 V. The split between the five taps of a rail was not
 measured. Spread evenly it is about 25 mA a tap at the MBIST load. At 1.25 times the MBIST load
-the VSS drop is 0.604 %, well inside the block's 2 %.
+the VSS drop is 0.603 %, well inside the block's 2 %.
 
 Clocks
 ------
@@ -194,9 +195,9 @@ hold check. All clocks have 220 ps of setup and 50 ps of hold uncertainty and 5 
 cells and nets.
 
 Port budgets are counted from the mean arrival of the clock at the block's registers, not from
-the clock pin. After routing that mean was 3.263 ns after ``core_clk`` at the slow corner, with
-group means 73 ps apart (the project's clock-tree check), and sign-off's mean ``core_clk``
-arrival was 3.257 ns at slow, 2.113 ns at typical and 1.474 ns at fast. A chip clock tree that
+the clock pin. After routing that mean was 2.846 ns after ``core_clk`` at the slow corner, with
+group means 45 ps apart (the project's clock-tree check), and sign-off's mean ``core_clk``
+arrival was 2.841 ns at slow, 1.815 ns at typical and 1.251 ns at fast. A chip clock tree that
 feeds the block has to allow for this insertion delay, which the timing models carry.
 
 Resets
@@ -281,7 +282,7 @@ Scan
 Every flop is a scan flop except the first stages of the four synchronizers. The flops are
 stitched after placement into 32 chains in four groups. Chains 8g to 8g+7 form group g, enter at
 ``scan_in[8g+i]``, leave at ``scan_out[8g+i]`` and shift on ``scan_clkg``. The chains do not
-invert. In the eleventh pass they hold 9,041 flops, 279 to 285 a chain.
+invert. In the thirteenth pass they hold 9,041 flops, 279 to 285 a chain.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +322,7 @@ The register domain shifts in group 3. The protocol is:
   paths between groups are single-cycle paths.
 
 The SRAM macros are idle in both test modes and are covered by MBIST instead. The gate-level
-shift simulation passed every chain of the eleventh pass's final netlist, with every macro idle
+shift simulation passed every chain of the thirteenth pass's final netlist, with every macro idle
 throughout.
 
 MBIST
@@ -346,20 +347,18 @@ ports. Firmware runs it through the register port (control page, kind 4):
 
 While BIST is pending or running, candidates are dropped and counted, and a table access or a
 ``CTRL`` write returns ``reg_err``. A second start is ignored. The gate-level MBIST check passed
-on the eleventh pass's final netlist, with all fourteen macros passing, and all failing with the
+on the thirteenth pass's final netlist, with all fourteen macros passing, and all failing with the
 invert bit. The interface document, section Control page, defines the registers.
 
 Known limits
 ------------
 
-``signoff`` passes every check of the block in the twelfth pass (SIGNOFF PASS, and again with
-``--release``). The block is still not signed off as a whole, because two of the project's own
-checks fail. These items are open, each listed in the README, section Status:
+``signoff`` passes every check of the block in the thirteenth pass (SIGNOFF PASS, and again
+with ``--release``). The block is still not signed off as a whole, because one of the project's
+own checks fails. These items are open, each listed in the README, section Status:
 
-* Utilization is 54.24 % against the project's own bar of 52 to 54 %.
-* The clock trunks that cross the gap below rows M1 and M2 route round the open core, up to 6.48
-  times their box. Group means, port skew and clock slew still pass.
-* Global routing ends with 3 overflows, which the detailed router clears.
+* Utilization is 54.21 % against the project's own bar of 52 to 54 %.
+* Global routing ends with 1 overflow, which the detailed router clears.
 * drc runs with the SRAMs as the kit's black boxes and no density check.
 * The cell count is more than twice the plan's estimate.
 

@@ -7,7 +7,8 @@ pass the global router has laid all five crossings round the open core east of r
 seven times their box, and the own clock-tree check fails on them. We studied the cause on a
 copy of the eleventh pass's databases (``hold_capture.odb`` and ``global_route.odb``), with the
 global-route stage at 4 threads, and took the last try through detailed routing and two ECO
-rounds. No sign-off check was run on it, and the change is not in the flow.
+rounds. No sign-off check was run on it here. Both changes went into the flow in commit dff9d04,
+and the thirteenth pass (``runs/thirteenth-pass.rst``) ran them through ``make signoff``.
 
 Cause
 -----
@@ -259,9 +260,9 @@ crossings alone first stopped with a segmentation fault in ``GlobalRouter::addDi
 Open
 ----
 
-* Both changes together were run through two ECO rounds only, on the eleventh pass's
-  databases, and the macro branch's offset (1.183 ns) is close to its bar of 1.2 ns.
+* Here both changes together were run through two ECO rounds only, on the eleventh pass's
+  databases, and the macro branch's offset (1.183 ns) is close to its bar of 1.2 ns. The
+  thirteenth pass ran all four rounds and sign-off with them.
 * The five crossings run side by side on Metal4 at x 1,339.2 to 1,353.6 um, beside the VDD
   strap's via stacks, with about 8 free tracks.
-* Coupling between the five trunks, rounds three and four, and sign-off were not run with the
-  change.
+* Coupling between the five trunks was not studied.

@@ -238,3 +238,43 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; 0 antenna nets
      - not read
      - gap-crossings
+   * - thirteenth-pass
+     - 531b371
+     - ``make signoff`` from an empty folder at commit dff9d04 (gap-crossing change in the flow), then again in the same checkout as ECO rounds five to seven with 2 % more slow capacitance were added (229981b, fabd78e, 35bd5ba): SIGNOFF PASS; own checks pass but utilization
+     - +0.024 after repair; -0.382 at global route; -1.104 routed (flow, extracted); +0.046 after round two, -0.065 after round five, +0.129 after round seven (signoff, func slow)
+     - 0.00 after repair; -8.85 at global route; -14.18 routed; 0.00 at the end
+     - +0.067 (fast, func and mbist, signoff); +0.073 in shift and capture
+     - 1 at the end
+     - 0 router violations; antenna passes; drc passes (3 of 3)
+     - 1,414,833 (54.21 %)
+     - thirteenth-pass
+   * - leaf-buffers-2
+     - 531b371
+     - buf_8 clock leaves with the gap-crossing change (commit def0f7a), a whole ``make signoff`` from an empty folder beside the thirteenth pass; stopped when its detailed route began
+     - +0.002 after repair; -5.031 before and -1.421 after repair at global route
+     - 0.00 after repair; -25.72 at global route
+     - +0.056 at global route (fast, flow)
+     - 40 in 38 gcells at the end
+     - not routed
+     - 1,350,774 after repair
+     - thirteenth-pass
+   * - area-recovery
+     - 531b371
+     - scratch session on the thirteenth pass's second-round database with sign-off's extraction: repair_timing -recover_power, then the drivers of slew and capacitance misses set back; nothing routed
+     - +0.046 before, +0.023 after (func, slow)
+     - 0.00
+     - +0.040 (fast)
+     -
+     -
+     - 1,414,572 before, 1,406,933 after (54.02 %)
+     - thirteenth-pass
+   * - overflow-nets
+     - 531b371
+     - scratch global-route stage on the thirteenth pass's hold_capture.odb with the nets that the congestion report names routed again at the end
+     - -0.382 at global route
+     - -8.85
+     - +0.063 (fast, flow)
+     - 1 in 1 gcell, the same
+     -
+     -
+     - thirteenth-pass
