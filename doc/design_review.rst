@@ -559,6 +559,11 @@ flow's timer read 300.5 to 300.6 fF on the same SPEF; why it counted no miss was
 A round that sees no miss mends nothing, so no number of plain rounds could reach it. Fixed by a
 fifth round on the same extraction with the slow corner's capacitance 2 % higher (Makefile,
 ECO rounds), which then showed 2 capacitance misses and setup at -0.014 ns, and mended them.
+Its route and the next round's each left one new miss on the flow's extraction (setup
+-0.065 ns, then 2 slew pins), so rounds six and seven read the same margin; sign-off then
+passed electrical (37 of 37) and slack. Why the flow's timer counts no miss at 300.6 fF against
+300 fF was not found. Open in that sense: a round ends when its own route leaves nothing on the
+flow's extraction, and nothing bounds the number of rounds that takes.
 
 Lower gap crossings at global route
 -----------------------------------

@@ -3,15 +3,16 @@ Thirteenth full pass: the gap-crossing change in the flow
 
 Build folder ``build/aquifer_tf``, started empty, with one ``make signoff`` on a clean checkout
 of commit dff9d04 (RTL 531b371), and then ``make signoff`` again in the same checkout at
-commits 229981b and fabd78e, which add ECO rounds after the fourth (below), so that only the new
-rounds and what follows them ran again, at the Makefile's thread counts (4 threads, 14 for detailed
+commits 229981b, fabd78e and 35bd5ba, each of which adds an ECO round after the fourth (below),
+so that only the new rounds and what follows them ran again, at the Makefile's thread counts (4 threads, 14 for detailed
 route and the ECO rounds, 8 sign-off jobs). Commit dff9d04 puts the two changes of the
 gap-crossing study (``runs/gap-crossings.rst``) into the flow: the lower gap crossings of rows
 M1 and M2 are routed again at global route into a gap cleared of signal nets, and
-``balance_clock_trees`` pads the groups to a late register tree as well. Commits 229981b and
-fabd78e change only the Makefile (two ECO rounds with a margin); the commits after fabd78e change
-no file of the flow, RTL, constraints or sign-off configuration (``git diff fabd78e`` over
-``flow/``, ``constraints/``, ``rtl/``, ``signoff/`` and the Makefile is empty).
+``balance_clock_trees`` pads the groups to a late register tree as well. Commits 229981b,
+fabd78e and 35bd5ba change only the Makefile (three ECO rounds with a margin); the commits after
+35bd5ba change no file of the flow, RTL or constraints, and of the sign-off configuration only
+``signoff/pending`` (``git diff 35bd5ba`` over ``flow/``, ``constraints/``, ``rtl/`` and the
+Makefile is empty).
 
 A second pass with buf_8 clock leaves on top of the same change (commit def0f7a) was started
 beside it at the same time; see Leaf buffers below. This pass ran at the lowest priority until
@@ -187,6 +188,21 @@ mutants 100 % and 90 % (control); rtl rests on random cycles for 39 of 31,136 co
 Sign-off's mean ``core_clk`` arrival is 2.841 ns at slow (3.257 ns in the twelfth pass).
 ``runs/signoff.csv`` holds the run's record.
 
+Release 1.1
+-----------
+
+``signoff run signoff/aquifer_tf.toml --release`` from a clean checkout of commit 3c93855, with
+this pass's build folder (``build/signoff/release``, 8 jobs, 914 s), after the whole run and its
+own checks had ended::
+
+    SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Record passed 17 of 17 against the ``runs/signoff.csv`` that the whole run wrote. Drc passed in
+807 s without the kit's extra rules, as the tool does for a release of over 10,000 cells; the
+whole run above had passed them. Commit 3c93855's flow, RTL and constraints are 35bd5ba's. The
+commits after it change only documents and the wording of the utilization row in
+``signoff/pending``.
+
 Own checks
 ----------
 
@@ -311,3 +327,5 @@ Not run or open
 * Global route ends with 1 overflow, which the detailed router clears.
 * The area-recovery and overflow trials were scratch sessions on copies; neither is in the
   flow, and neither was routed or signed off.
+* A CI dry run (``.ci/run`` on a clean clone with an empty HOME) passed on commit aade512 in
+  825 s and on commit 3c93855 in 620 s.

@@ -14,8 +14,8 @@ The picture is the final layout of the thirteenth pass (`build/aquifer_tf`), dra
 
 The figures below come from the thirteenth pass (`runs/thirteenth-pass.rst`): `make signoff`
 on a clean checkout of commit dff9d04 (RTL 531b371) with an empty build folder, then again in the
-same checkout at commits 229981b and fabd78e and last at 35bd5ba, each of which added an ECO
-round after the fourth, so that each later call ran only the new rounds, the finish, the views,
+same checkout at commits 229981b, fabd78e and last 35bd5ba, each of which added an ECO round
+after the fourth, so that each later call ran only the new rounds, the finish, the views,
 the whole `signoff` run with `--record` (`build/signoff/aquifer_tf`) and the own checks. Its
 sign-off verdict:
 
@@ -64,8 +64,15 @@ commit 32de1ea, with three changes after it, each with its reason (`doc/plan.rst
 The thirteenth pass puts the gap-crossing change into the flow (review case C1): the lower gap
 crossings now route at 1.00 to 1.01 times their box, and the own clock-tree check passes for the
 first time in a whole run. Every `signoff` check passes on it (SIGNOFF PASS, above).
-Release 1.1 is this commit's flow on the thirteenth pass's build; its `signoff run --release` is recorded in `runs/thirteenth-pass.rst`. Release 1.0 (commit 76a4873, the twelfth pass) stays as it was.
-`make signoff` exits with status 2 because the own utilization check fails.
+Release 1.1 is commit 3c93855, whose flow, RTL and constraints are those of 35bd5ba (the
+last `make signoff` call above). `signoff run --release` on the thirteenth pass's build from a
+clean checkout of that commit (`build/signoff/release`, 914 s, after the whole run had ended):
+
+    SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Later commits change only documents and the wording of a `signoff/pending` row. Release 1.0
+(commit 76a4873, the twelfth pass) is superseded. `make signoff` exits with status 2 because the
+own utilization check fails.
 
 Not signed off as a whole: the own utilization check fails, and it stands in `signoff/pending`.
 
@@ -75,8 +82,8 @@ Not signed off as a whole: the own utilization check fails, and it stands in `si
   in this pass (global route at -1.421 ns, the same 40 overflows), and area recovery by
   downsizing on the routed database (-7,639 um2 to 54.02 % before its route, with setup down to
   +0.023 ns). What holds the area is repair: synthesis without the generic ABC pass costs
-  0.66 % at placement, hold buffers take 0.96 % and global-route repair most of the rest
-  (`runs/thirteenth-pass.rst`).
+  0.66 % at placement, hold buffers take 0.92 % (38,512 um2), and from 53.14 % after repair the
+  global-route repair and the ECO rounds add 44,731 um2 (1.07 %) (`runs/thirteenth-pass.rst`).
 
 Also open:
 
