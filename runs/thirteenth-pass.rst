@@ -200,8 +200,8 @@ own checks had ended::
 Record passed 17 of 17 against the ``runs/signoff.csv`` that the whole run wrote. Drc passed in
 807 s without the kit's extra rules, as the tool does for a release of over 10,000 cells; the
 whole run above had passed them. Commit 3c93855's flow, RTL and constraints are 35bd5ba's. The
-commits after it change only documents and the wording of the utilization row in
-``signoff/pending``.
+commits after it change only documents and ``signoff/pending`` (the utilization row's
+wording and a row for the global-route overflow).
 
 Own checks
 ----------

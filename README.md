@@ -70,7 +70,7 @@ clean checkout of that commit (`build/signoff/release`, 914 s, after the whole r
 
     SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Later commits change only documents and the wording of a `signoff/pending` row. Release 1.0
+Later commits change only documents and `signoff/pending` (the utilization row's wording and a row for the global-route overflow). Release 1.0
 (commit 76a4873, the twelfth pass) is superseded. `make signoff` exits with status 2 because the
 own utilization check fails.
 
