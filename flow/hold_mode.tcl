@@ -24,17 +24,17 @@ foreach corner {slow fast} {
 # hold -0.126 ns after routing (14 and 27 endpoints).
 set margin 0.15
 
-# MARGIN BY TREE IN SHIFT
-# A shift path between two registers on one tree (a group's or the register domain's) is a scan
-# hop, which the functional constraints time too with scan_en left free, as the repair stage and
-# every ECO round read them: there it is repaired to the functional margin, and again on
-# sign-off's extraction of the routed database. Only the hops between trees (register domain and
-# group 3) and the scan ports are timed in shift alone. On the thirteenth pass's flow, 1,183 of
-# the 1,199 endpoints under 0.15 ns at fast on repair.odb were hops on one tree, and this stage
-# gave them 1,157 delay cells (0.92 % of utilization, the most of any hold stage). So in shift
-# the hops on one tree are repaired to the functional margin, and the rest to the full one.
-# In capture a path on one tree can miss where the functional constraints do not (16 endpoints
-# under 0.05 ns on the same database), so capture keeps the full margin everywhere.
+# MARGIN BY TREE
+# A path between two registers on one tree (a group's or the register domain's) is timed in func
+# too, where scan_en is left free as the repair stage and every ECO round read it, so scan hops
+# are timed there as well: it is repaired there to the functional margin, and again on sign-off's
+# extraction of the routed database. On the fourteenth pass's repair.odb,
+# each of the 5,721 shift and 5,720 capture endpoints on one tree under 0.2 ns at fast had its
+# func slack to 0.1 ps, and 1,099 of them were under 0.15 ns; with the full margin on every path
+# the two stages gave them most of their 1,383 delay cells (0.54 % of utilization). So the paths
+# on one tree are repaired to the functional margin here, and those between trees, through the
+# lockup latches and at the ports, which only the test modes time, to the full one (100 shift
+# and 291 capture endpoints under it on that database).
 proc tree_cells {} {
     set trees [dict create]
     foreach cell [get_cells *] {
@@ -53,27 +53,23 @@ proc tree_cells {} {
     }
     return $trees
 }
-if {$mode eq "shift"} {
-    set functional_margin 0.05
-    repair_hold $functional_margin
-    set trees [tree_cells]
-    if {[lsort [dict keys $trees]] ne {0 1 2 3 reg}} {
-        error "shift: registers found on trees [lsort [dict keys $trees]], expected 0 1 2 3 reg"
-    }
-    dict for {tree cells} $trees {
-        puts "shift: tree $tree, [llength $cells] registers, hops on it repaired to $functional_margin ns"
-        set_false_path -hold -from $cells -to $cells
-    }
-    foreach corner {slow fast} {
-        puts [format "%s, corner %s, between trees and ports before: hold WNS %.3f ns" $mode $corner \
-            [worst_slack -min -corner $corner]]
-    }
+set functional_margin 0.05
+repair_hold $functional_margin
+set trees [tree_cells]
+if {[lsort [dict keys $trees]] ne {0 1 2 3 reg}} {
+    error "$mode: registers found on trees [lsort [dict keys $trees]], expected 0 1 2 3 reg"
+}
+dict for {tree cells} $trees {
+    puts "$mode: tree $tree, [llength $cells] registers, paths on it repaired to $functional_margin ns"
+    set_false_path -hold -from $cells -to $cells
+}
+foreach corner {slow fast} {
+    puts [format "%s, corner %s, between trees, latches and ports: hold WNS %.3f ns" $mode $corner \
+        [worst_slack -min -corner $corner]]
 }
 repair_hold $margin
-if {$mode eq "shift"} {
-    dict for {tree cells} $trees {
-        unset_path_exceptions -hold -from $cells -to $cells
-    }
+dict for {tree cells} $trees {
+    unset_path_exceptions -hold -from $cells -to $cells
 }
 detailed_placement
 check_placement
