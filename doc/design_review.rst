@@ -584,3 +584,28 @@ check passed (group means within 44 ps, register tree 0.021 ns after group 3, ma
 figures at every stage; the own clock-tree check passes on its final database with the same
 figures. Closed, with one weakness left: the five crossings run side by side on Metal4 beside
 the VDD strap's via stacks, and their coupling to each other was not studied.
+
+Hold margin by tree in the test modes
+-------------------------------------
+
+From commit a50bd74 the shift and capture hold stages repair a path between two registers of one
+tree (a group's or the register domain's) to the functional margin of 0.05 ns and only the
+other paths, between trees, through lockup latches and at the scan and functional ports, to
+0.15 ns (``flow/hold_mode.tcl``; ``runs/fourteenth-pass.rst``). The reason given in the file
+is that func, read with ``scan_en`` free, times every path on one tree with the same slack (each
+of 5,721 shift and 5,720 capture endpoints under 0.2 ns at fast on the fourteenth pass's
+``repair.odb``, within 0.1 ps), and that the repair stage and every ECO round repair func's
+hold, the ECO on sign-off's extraction. Weaknesses found by reasoning, not tested:
+
+* The equality of the slacks was measured once, with placement parasitics. It rests on the
+  trees below the clock multiplexers being common to both modes, which holds while the
+  constraints put no exception on such paths in func; an exception added there later would
+  leave those paths to the ECO with no margin. Open.
+* The ECO repairs func hold at slow and fast only; sign-off also reads hold in shift and capture
+  at the typical corner. Open (as before the change).
+* Levelling in the ECO moves a region's registers within a tree, which shifts paths between
+  regions of one tree with no test-mode margin left; func times those paths too, and the same
+  round repairs func hold after its levelling. Paths between trees keep the full margin (see the
+  ECO mends above).
+* The false paths name about 2,200 registers on each side, and each test-mode stage takes about
+  25 minutes instead of one. Open.
