@@ -7,11 +7,12 @@ has its register port, clocks, resets and scan pins on the north edge. The block
 Metal1 to TopMetal1 and takes its supply from the chip's TopMetal2 at ten taps on the north and
 south edges.
 
-This is release 1.1. Every figure below, and the pin table, is from the thirteenth full pass
-(``runs/thirteenth-pass.rst``), unless it says otherwise. Against release 1.0 (the twelfth
-pass) its clock trunks no longer detour below rows M1 and M2, its mean clock insertion is about
-0.4 ns shorter, and the pins are where they were (the pin table generated from its DEF is the
-same). The open items are listed under Known limits.
+This is release 1.2. Every figure below, and the pin table, is from the fourteenth full pass
+(``runs/fourteenth-pass.rst``), unless it says otherwise. Against release 1.1 (the thirteenth
+pass) it carries 1,044 fewer hold delay cells, its worst hold slack at fast is +0.049 ns in every
+mode (+0.067 to +0.073 ns before), and the pins are where they were (the pin table generated
+from its DEF is the same). Against release 1.0 (the twelfth pass) its clock trunks no longer
+detour below rows M1 and M2, and its mean clock insertion is about 0.4 ns shorter. The open items are listed under Known limits.
 
 Hand-off views
 --------------
@@ -137,22 +138,22 @@ chip's share of the budget. The heaviest load is MBIST.
      - VSS drop
      - Measured by
    * - functional (sign-off's workload run)
-     - 82.67 mW
-     - 68.9 mA
+     - 82.59 mW
+     - 68.8 mA
      - at most 0.316 %
      - at most 0.316 %
      - ``signoff`` ir
    * - MBIST (every macro accessed every cycle)
-     - 151.29 mW
-     - 126.1 mA
+     - 151.08 mW
+     - 125.9 mA
      - 0.423 %
      - 0.482 %
      - ``scripts/ir_modes.tcl``
    * - shift (random scan data)
-     - 47.41 mW
-     - 39.5 mA
+     - 47.03 mW
+     - 39.2 mA
      - 0.138 %
-     - 0.151 %
+     - 0.150 %
      - ``scripts/ir_modes.tcl``
 
 The rail current is the power over 1.2 V. The split between the five taps of a rail was not
@@ -195,9 +196,9 @@ hold check. All clocks have 220 ps of setup and 50 ps of hold uncertainty and 5 
 cells and nets.
 
 Port budgets are counted from the mean arrival of the clock at the block's registers, not from
-the clock pin. After routing that mean was 2.846 ns after ``core_clk`` at the slow corner, with
-group means 45 ps apart (the project's clock-tree check), and sign-off's mean ``core_clk``
-arrival was 2.841 ns at slow, 1.815 ns at typical and 1.251 ns at fast. A chip clock tree that
+the clock pin. After routing that mean was 2.836 ns after ``core_clk`` at the slow corner, with
+group means 35 ps apart (the project's clock-tree check), and sign-off's mean ``core_clk``
+arrival was 2.830 ns at slow, 1.807 ns at typical and 1.245 ns at fast. A chip clock tree that
 feeds the block has to allow for this insertion delay, which the timing models carry.
 
 Resets
@@ -282,7 +283,7 @@ Scan
 Every flop is a scan flop except the first stages of the four synchronizers. The flops are
 stitched after placement into 32 chains in four groups. Chains 8g to 8g+7 form group g, enter at
 ``scan_in[8g+i]``, leave at ``scan_out[8g+i]`` and shift on ``scan_clkg``. The chains do not
-invert. In the thirteenth pass they hold 9,041 flops, 279 to 285 a chain.
+invert. In the fourteenth pass they hold 9,041 flops, 279 to 285 a chain.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,7 @@ The register domain shifts in group 3. The protocol is:
   paths between groups are single-cycle paths.
 
 The SRAM macros are idle in both test modes and are covered by MBIST instead. The gate-level
-shift simulation passed every chain of the thirteenth pass's final netlist, with every macro idle
+shift simulation passed every chain of the fourteenth pass's final netlist, with every macro idle
 throughout.
 
 MBIST
@@ -347,18 +348,17 @@ ports. Firmware runs it through the register port (control page, kind 4):
 
 While BIST is pending or running, candidates are dropped and counted, and a table access or a
 ``CTRL`` write returns ``reg_err``. A second start is ignored. The gate-level MBIST check passed
-on the thirteenth pass's final netlist, with all fourteen macros passing, and all failing with the
+on the fourteenth pass's final netlist, with all fourteen macros passing, and all failing with the
 invert bit. The interface document, section Control page, defines the registers.
 
 Known limits
 ------------
 
-``signoff`` passes every check of the block in the thirteenth pass (SIGNOFF PASS, and again
-with ``--release``). The block is still not signed off as a whole, because one of the project's
-own checks fails. These items are open, each listed in the README, section Status:
+``signoff`` passes every check of the block in the fourteenth pass (SIGNOFF PASS, and again
+with ``--release``), and so do the project's own checks, utilization among them (53.77 %
+against 52 to 54 %). These items are open, each listed in the README, section Status:
 
-* Utilization is 54.21 % against the project's own bar of 52 to 54 %.
-* Global routing ends with 1 overflow, which the detailed router clears.
+* Global routing ends with 41 overflows, which the detailed router clears.
 * drc runs with the SRAMs as the kit's black boxes and no density check.
 * The cell count is more than twice the plan's estimate.
 

@@ -216,3 +216,47 @@ Drc passed 3 of 3 in 3,065 s, lvs 12 of 12. From the run's report:
 
 The hold margin left at fast in the test modes fell from +0.073 to +0.049 ns: the paths on one
 tree now end at the functional margin, as in func. ``runs/signoff.csv`` holds the run's record.
+
+Own checks
+----------
+
+``make -k checks``, the last step of ``make signoff``, on the seventh round's final database and
+netlist; every check passes and ``make signoff`` ends with status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, final netlist
+     - pass: 32 chains, 9,041 flops, 279 to 285 long, 14 of 14 macros idle
+   * - March C- BIST, final netlist
+     - pass: 14 macros pass the plain run and fail the inverted run
+   * - Four-state reset
+     - pass: trk_valid, reg_ack, reg_err and reg_rdata known from the end of reset
+   * - Utilization
+     - pass: 53.77 % (52 to 54), 1,396,634 um2 of cells, aspect 1.603
+   * - Clock trees
+     - pass: group means 35 ps apart, register tree 0.003 ns after group 3, macro branch
+       1.182 ns early (pins 1.135 to 1.210), worst detour 1.92 times its box
+       (``clknet_leaf_128_clock_tap_group0_upper_regs``), worst trunk 1.08
+       (``clock_trunk_group3_lower_net``), mean register arrival 2.836 ns
+   * - Hold-buffer share
+     - pass: 1.54 % (1,315 cells, 21,455 um2)
+   * - Scan targets
+     - pass: spread 2.15 %, groups 24.7 / 25.1 / 25.2 / 25.0 %
+   * - IR of the shift and MBIST loads
+     - pass: shift 0.138 % VDD, 0.150 % VSS (47.03 mW); MBIST 0.423 % VDD, 0.482 % VSS
+       (151.08 mW)
+
+Not run or open
+---------------
+
+* Global route ends with 41 overflows (``signoff/pending``); the detailed router clears them.
+* The test-mode hold stages take about 25 minutes each (see The change).
+* The slack equality of paths on one tree between func and the test modes was read once, on
+  ``repair.odb`` with placement parasitics, and not again on the routed database; sign-off's
+  hold in shift and capture (+0.049 ns at fast, +0.077 ns at typical) is the check that
+  judged the routed result.
+* A CI dry run (``.ci/run`` on a clean clone with an empty HOME) passed on commit a50bd74 in
+  668 s.

@@ -278,3 +278,23 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      -
      -
      - thirteenth-pass
+   * - hold-by-tree-shift
+     - 531b371
+     - the test-mode hold stages of the fourteenth pass's build with the margin by tree in shift alone (commit 946f713); stopped after the capture stage
+     - +0.024 after repair
+     - 0.00
+     - +0.050 (fast, flow, shift and capture)
+     -
+     -
+     - shift 97 and capture 1,277 delay cells (1,157 and 226 before)
+     - fourteenth-pass
+   * - fourteenth-pass
+     - 531b371
+     - ``make repair`` from an empty folder at commit 986bf6a, the two test-mode hold stages again with the margin by tree, then ``make signoff`` at commit a50bd74 from global route on: SIGNOFF PASS; own checks pass
+     - +0.024 after repair; -0.924 at global route; -1.549 routed (flow, extracted); +0.141 after round one, +0.140 after round seven (signoff, func slow)
+     - 0.00 after repair; -10.50 at global route; -7.22 routed; 0.00 at the end
+     - +0.049 (fast, every mode, signoff)
+     - 41 in 41 gcells at the end
+     - 0 router violations; antenna passes; drc passes (3 of 3)
+     - 1,396,634 (53.77 %)
+     - fourteenth-pass
