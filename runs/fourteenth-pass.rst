@@ -217,6 +217,19 @@ Drc passed 3 of 3 in 3,065 s, lvs 12 of 12. From the run's report:
 The hold margin left at fast in the test modes fell from +0.073 to +0.049 ns: the paths on one
 tree now end at the functional margin, as in func. ``runs/signoff.csv`` holds the run's record.
 
+Release 1.2
+-----------
+
+``signoff run signoff/aquifer_tf.toml --release`` from a clean checkout of commit 8f4e0a7, with
+this pass's build folder (``build/signoff/release``, 8 jobs, 1,140 s), after the whole run had
+ended and while its own checks ran::
+
+    SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Record passed 17 of 17 against the ``runs/signoff.csv`` that the whole run wrote; drc passed 3
+of 3 in 971 s. Commit 8f4e0a7's flow, RTL and constraints are a50bd74's; the commits after it
+change only documents.
+
 Own checks
 ----------
 

@@ -71,7 +71,14 @@ check's 52 to 54 % for the first time in a whole run. Every `signoff` check pass
 (SIGNOFF PASS, above) and every own check passes, so the block is signed off at this pass;
 `signoff/pending` keeps only the global-route overflow, a flow target.
 
-Release 1.1 (commit 3c93855, the thirteenth pass) is the last release record; RELEASE12
+Release 1.2 is commit 8f4e0a7, whose flow, RTL and constraints are those of a50bd74 (the
+`make signoff` call above). `signoff run --release` on the fourteenth pass's build from a clean
+checkout of that commit (`build/signoff/release`, 1,140 s, after the whole run had ended):
+
+    SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Later commits change only documents. Release 1.1 (commit 3c93855, the thirteenth pass) is
+superseded.
 
 Open:
 
