@@ -77,8 +77,8 @@ checkout of that commit (`build/signoff/release`, 1,140 s, after the whole run h
 
     SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Later commits change only documents. Release 1.1 (commit 3c93855, the thirteenth pass) is
-superseded.
+Later commits change only documents; the integration notes for release 1.2 came in the next
+one, bcf8fcf. Release 1.1 (commit 3c93855, the thirteenth pass) is superseded.
 
 Open:
 
