@@ -9,8 +9,9 @@ repair`` ran the two hold stages again each time, the earlier stages being skipp
 content stamps. The second change was committed as a50bd74 with the content that had run, and
 ``make signoff`` ran on that clean checkout from global route on: the flow, seven ECO rounds,
 the finish, the views, the whole ``signoff`` run with ``--record`` and the own checks. Thread
-counts are the Makefile's (4, 14 for detailed route and the ECO rounds, 8 sign-off jobs); no
-other run shared the machine but short scratch sessions of one to four threads.
+counts are the Makefile's (4, 14 for detailed route and the ECO rounds, 8 sign-off jobs). Short
+scratch sessions of one to four threads ran beside the flow, and a CI dry run and the release
+run (below) beside the sign-off run and the own checks.
 
 The change
 ----------
@@ -48,8 +49,8 @@ found from the clock multiplexers):
 The functional constraints hold no exception between registers of one tree, and with
 ``scan_en`` free they time the scan hops as well; the repair stage repairs these paths to
 0.05 ns, global route again on its estimate, and each ECO round to 0.03 ns on sign-off's
-extraction of the routed database. The margin of 0.15 ns came from the sixth pass, whose ECO
-did not yet mend hold on sign-off's extraction. So the test-mode stages now repair every path
+extraction of the routed database. The margin of 0.15 ns was set after the sixth pass, whose ECO
+read the flow's extraction and not yet sign-off's (``flow/eco.tcl``, Parasitics). So the test-mode stages now repair every path
 to 0.05 ns, set a hold false path between the registers of each tree, repair the rest to
 0.15 ns, and take the false paths off again before the report (commit a50bd74).
 
@@ -75,7 +76,8 @@ to 0.05 ns, set a hold false path between the registers of each tree, repair the
 The first try of the change, in shift alone (commit 946f713), left capture to give 1,277 cells
 in its place, since capture times the scan data pins as well; hence the second change. The
 stages now take about 25 minutes each instead of one: the false paths name about 2,200
-registers on each side, and the timer carries them through every path search of the repair.
+registers on each side, which is the likely cause (the timer carries such exceptions through its
+path searches); the time was not profiled.
 The other stages did not change.
 
 Stages
