@@ -73,7 +73,8 @@ check's 52 to 54 % for the first time in a whole run. Every `signoff` check pass
 
 Release 1.2 is commit 8f4e0a7, whose flow, RTL and constraints are those of a50bd74 (the
 `make signoff` call above). `signoff run --release` on the fourteenth pass's build from a clean
-checkout of that commit (`build/signoff/release`, 1,140 s, after the whole run had ended):
+checkout of that commit (`build/signoff/release`, 1,140 s, after the whole `signoff` run had
+ended, while the own checks ran):
 
     SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -84,8 +85,8 @@ Open:
 
 * Global routing ends with 41 overflows (1 in the thirteenth pass), which the detailed router
   clears; they come from the incremental routes after the first route (`signoff/pending`).
-* The test-mode hold stages take about 25 minutes each instead of one, since the hold false
-  paths between the registers of each tree name about 2,200 registers a side
+* The test-mode hold stages take about 25 minutes each instead of one, likely because the hold
+  false paths between the registers of each tree name about 2,200 registers a side (not profiled)
   (`doc/design_review.rst`, Hold margin by tree in the test modes, with the other weaknesses
   found by reasoning).
 * The cell count is more than twice the requirements' estimate; the two solvers take most of
