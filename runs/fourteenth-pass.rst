@@ -273,5 +273,6 @@ Not run or open
   ``repair.odb`` with placement parasitics, and not again on the routed database; sign-off's
   hold in shift and capture (+0.049 ns at fast, +0.077 ns at typical) is the check that
   judged the routed result.
-* A CI dry run (``.ci/run`` on a clean clone with an empty HOME) passed on commit a50bd74 in
-  668 s.
+* CI dry runs (``.ci/run`` on a clean clone with an empty HOME) passed on commit a50bd74 in
+  668 s and on commit abae589 in 718 s; the commits after abae589 change only the README and
+  this record.
