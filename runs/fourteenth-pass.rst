@@ -218,6 +218,8 @@ Drc passed 3 of 3 in 3,065 s, lvs 12 of 12. From the run's report:
 
 The hold margin left at fast in the test modes fell from +0.073 to +0.049 ns: the paths on one
 tree now end at the functional margin, as in func. ``runs/signoff.csv`` holds the run's record.
+Sign-off's rtl check notes that it is not a full proof: 38 of 31,136 compare points (the line
+fit's lane squares) rest on 20,000 random cycles (39 in the thirteenth pass).
 
 Release 1.2
 -----------

@@ -41,7 +41,7 @@ and `make signoff` ends with status 0: the block is signed off at this pass. `ru
 | Group trees | means within 100 ps at the slow corner | 35 ps routed | fourteenth-pass, `scripts/check_layout.tcl` |
 | Tree detours | no tree net but a trunk across rows M1 and M2; trunks at most 1.5 times their box | met: none across; the lower gap crossings 1.00 to 1.01 times their box after antenna repair (detailed-route log), worst trunk 1.08 (`clock_trunk_group3_lower_net`); worst other tree net 1.92 times its box (`clknet_leaf_128_clock_tap_group0_upper_regs`, at most 2.0) | fourteenth-pass, `scripts/check_layout.tcl` |
 | Macro branch, register tree | macro branch 1.0 to 1.2 ns before the mean register arrival; register tree within 100 ps of group 3 | met: 1.182 ns (pins 1.135 to 1.210); register tree 0.003 ns after group 3, routed | fourteenth-pass, `scripts/check_layout.tcl` |
-| RTL against netlist, equivalence, structure, crossings, gate-level bench | `signoff` rtl, equiv, structure, crossings, gatesim | pass (7 of 7, 6 of 6, 7 of 7, 10 of 10, 20 of 20) | fourteenth-pass, `make signoff` |
+| RTL against netlist, equivalence, structure, crossings, gate-level bench | `signoff` rtl, equiv, structure, crossings, gatesim | pass (7 of 7, 6 of 6, 7 of 7, 10 of 10, 20 of 20); rtl is not a full proof: 38 of 31,136 compare points of the lane squares rest on 20,000 random cycles | fourteenth-pass, `make signoff` |
 | Scan shift, MBIST, reset in simulation | pass on the final netlist | pass: 32 chains of 279 to 285 shift, 14 macros pass March C- and fail with the invert bit, control outputs known after reset | fourteenth-pass, `scripts/gate_sim.py` |
 | Hold buffers | under 10 % of cell area | 1.54 % (1,315 cells, 21,455 um2; 2,359 cells in the thirteenth pass) | fourteenth-pass, `scripts/check_layout.tcl` |
 | Global route | no overflow | missed: 41 overflows at the end, one each in 41 gcells, from the incremental routes after a first route that ends with none (1 in the thirteenth pass, 39 in the tenth), handed to the detailed router; 1,380 s | fourteenth-pass |
