@@ -218,6 +218,19 @@ Drc passed 3 of 3 in 3,065 s, lvs 12 of 12. From the run's report:
 
 The hold margin left at fast in the test modes fell from +0.073 to +0.049 ns: the paths on one
 tree now end at the functional margin, as in func. ``runs/signoff.csv`` holds the run's record.
+Worst paths, from the slack items of the run's report (``build/signoff/aquifer_tf/report.json``)::
+
+    setup/func/slow_1p08V_125C: 0.1399 ns (at least 0), u_line_fit.u_line_solve.u_reciprocal.u_mult.p[32]$_DFF_P_/Q to u_line_fit.g_lane[0].u_lane_mult.carry[13]$_DFF_P_/D
+    hold/func/fast_1p32V_m40C: 0.04947 ns (at least 0), u_input.in_data[42]$_DFF_P_/Q to u_input.stereo_fields_q[18]$_DFF_P_/D
+    setup/mbist/slow_1p08V_125C: 0.1399 ns (at least 0), u_line_fit.u_line_solve.u_reciprocal.u_mult.p[32]$_DFF_P_/Q to u_line_fit.g_lane[0].u_lane_mult.carry[13]$_DFF_P_/D
+    hold/mbist/fast_1p32V_m40C: 0.04947 ns (at least 0), u_input.in_data[42]$_DFF_P_/Q to u_input.stereo_fields_q[18]$_DFF_P_/D
+    setup/shift/slow_1p08V_125C: 1.392 ns (at least 0), core_rst_n to u_lr1.men_q$_SDFF_PP0_/D
+    hold/shift/fast_1p32V_m40C: 0.049456 ns (at least 0), u_input.in_data[42]$_DFF_P_/Q to u_input.stereo_fields_q[18]$_DFF_P_/D
+    setup/capture/slow_1p08V_125C: 1.392 ns (at least 0), core_rst_n to u_lr1.men_q$_SDFF_PP0_/D
+    hold/capture/fast_1p32V_m40C: 0.04947 ns (at least 0), u_input.in_data[42]$_DFF_P_/Q to u_input.stereo_fields_q[18]$_DFF_P_/D
+
+The worst hold path in every mode is a functional path on one tree, at the functional margin.
+
 Sign-off's rtl check notes that it is not a full proof: 38 of 31,136 compare points (the line
 fit's lane squares) rest on 20,000 random cycles (39 in the thirteenth pass).
 
