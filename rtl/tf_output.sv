@@ -174,9 +174,11 @@ module tf_output
   logic         output_clk;
   logic [103:0] track_word;
 
+  // The word loads only with its trk_valid: not at the edge at which the reset clears trk_valid,
+  // so trk_data keeps the last track's word while trk_valid is low.
   tf_clock_gate u_output_gate (
     .clk         (track_clk),
-    .enable      (stage_valid[53]),
+    .enable      (stage_valid[53] && !rst),
     .test_enable (test_mode),
     .gclk        (output_clk)
   );
