@@ -75,6 +75,7 @@
       "+test=update",
       "+test=core_reset",
       "+test=reg_reset",
+   "+test=track_reset",
       "+test=bist",
       "+test=bist_traffic"
     ],
