@@ -210,9 +210,14 @@ assertion and on release, and applies it synchronously. The constraints bound ea
 core period (7.3 ns) and give it no hold check.
 
 * Each reset must be held low for at least four cycles of its own clock while that clock runs.
-* After ``core_rst_n`` rises, a candidate at the first ``core_clk`` edge is ignored and one at
-  the third edge or later is seen. The fitter enable is off after a core reset, so such a
-  candidate is dropped and counted until firmware sets it.
+  After power-up, ``core_rst_n`` is released only after ``reg_rst_n`` has been held low for four
+  running ``reg_clk`` cycles.
+* A reset takes effect at the third edge of its clock after the pin falls, or at the fourth when
+  the fall misses the setup time of the first. Until then the domain runs on, so a track or an
+  acknowledge due at the first two edges still leaves.
+* After ``core_rst_n`` rises, a candidate at the first or second ``core_clk`` edge is ignored and
+  one at the fourth edge or later is seen (the third is left open). The fitter enable is off
+  after a core reset, so such a candidate is dropped and counted until firmware sets it.
 * While the core is in reset the register port gives no acknowledge. A request still held when
   the core leaves reset is served once.
 * After ``reg_rst_n`` rises, a request is taken once the release has passed the synchronizer
@@ -337,7 +342,7 @@ ports. Firmware runs it through the register port (control page, kind 4):
    clear.
 #. The block waits until the last accepted candidate has left the pipeline, switches the macros
    to their BIST ports and runs ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0);
-   up(r0)``, 10 x 256 operations plus the entry and exit sequence.
+   up(r0)``.
 #. Poll ``STATUS`` (``0x4004``) until bit 0 (busy) clears. Bit 1 is then set (done), and bit 2
    is set if any macro failed.
 #. Read ``BIST_RESULT`` (``0x4005``). Bit n is set when macro n failed, where macros 0 to 2 are
@@ -349,7 +354,8 @@ ports. Firmware runs it through the register port (control page, kind 4):
 While BIST is pending or running, candidates are dropped and counted, and a table access or a
 ``CTRL`` write returns ``reg_err``. A second start is ignored. The gate-level MBIST check passed
 on the fourteenth pass's final netlist, with all fourteen macros passing, and all failing with the
-invert bit. The interface document, section Control page, defines the registers.
+invert bit. The interface document, section Control page, defines the registers and gives the
+length of a run.
 
 Known limits
 ------------

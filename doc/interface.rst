@@ -229,10 +229,30 @@ and, for a read, ``reg_rdata``. The master then drops ``reg_req`` and the block
 drops ``reg_ack``. The next request may start once ``reg_ack`` is low.
 ``reg_rdata`` and ``reg_err`` are valid while ``reg_ack`` is high, and keep
 their values while ``reg_ack`` is low; a register-domain reset clears them.
+For a write, and for an access with ``reg_err``, ``reg_rdata`` is zero.
 
-A table access takes about 0.5 to 0.8 us: two synchronizers each way and up to
-eleven core cycles for the access itself (capture, decode, up to four cycles of
-wait for a free slot, and the read with its return from the macro rows).
+``reg_clk`` may run slower than 20 MHz and may pause between any two edges. An
+access then waits for it.
+
+Counted from the ``reg_clk`` edge that samples ``reg_req`` high, ``reg_ack``
+rises by the fifth ``reg_clk`` edge at the rated clocks (137 MHz and 20 MHz),
+and a slower ``reg_clk`` needs no more edges. The bound allows every crossing
+path its full 7.3 ns and a late resolution in both synchronizers:
+
+* the request reaches the core within 7.3 ns and is captured at most four core
+  cycles later (one edge for the late resolution, two synchronizer stages and
+  the capture), by 36.5 ns;
+* a table access takes at most eleven core cycles from the capture to the
+  acknowledge (decode, up to four cycles of wait for a free cycle of the macro,
+  and the read with its return from the macro rows, as under Read-back), so
+  the acknowledge is loaded by 116.8 ns and reaches the register side by
+  124.1 ns;
+* the third ``reg_clk`` edge (150 ns) samples it, the fourth passes it through
+  the second synchronizer stage, and the fifth raises ``reg_ack``.
+
+With no candidate in the pipeline a table access takes seven core cycles, the
+acknowledge reaches the register side by 94.9 ns, and ``reg_ack`` rises at the
+fourth edge.
 
 ``reg_err`` is set, and nothing changes, for an unmapped address, a write to a
 read-only register, a table access while BIST is pending or running, and a
@@ -499,7 +519,8 @@ Kind 4, table 0, half 0.
      - RO
      - 0
      - bit 0: BIST busy (pending or running); bit 1: BIST done; bit 2: BIST
-       failed (any macro); bit 3: a candidate is in flight
+       failed (any macro); bit 3: an accepted candidate is between its input
+       register and the output register that holds its track (cycles 0 to 54)
    * - 0x05
      - ``BIST_RESULT``
      - RO
@@ -513,16 +534,29 @@ Kind 4, table 0, half 0.
      - ``FIT_WIDTH``
      - datapath width
 
-Other entries of the control page are unmapped. Unused bits read as zero.
+Other entries of the control page are unmapped. Unused bits read as zero. The
+control page is in the core domain, so ``core_rst_n`` sets it to the values in
+the Reset column and ``reg_rst_n`` leaves it unchanged.
+
+A control-page access is served at the first ``core_clk`` edge after its
+capture. A read samples the register at that edge, and a ``CTRL`` write takes
+effect there, so the candidate captured at that edge is the first to see the
+new enable. A BIST start clears the enable at the same edge, and BIST turns
+busy one edge later. A ``DROPPED`` clear acts one edge later, so the count
+restarts with the candidate captured at that edge.
 
 A write of 1 to ``BIST_CTRL`` bit 0 while BIST is idle starts BIST: the fitter
 enable clears, ``STATUS`` shows busy, and the done, failed and result bits
 clear. While BIST is busy a start is ignored. When the last accepted candidate
 has left the pipeline the macros switch to their BIST ports and March C- runs.
 At the end the macros return to their functional ports, busy clears and done
-sets. The invert bit is taken when BIST starts; a write of ``BIST_CTRL`` while
-BIST is busy changes only the stored bit. The tables then hold the last March data, so firmware reloads them
-before setting the enable again.
+sets. With the pipeline empty, BIST is busy for 2,569 core cycles: one to see
+the pipeline empty, three of entry, 2,560 operations and five of exit.
+``STATUS`` bit 2 and the ``BIST_RESULT`` bits are set as soon as a macro's
+comparator finds a mismatch, and are final once done is set. The invert bit is
+taken when BIST starts; a write of ``BIST_CTRL`` while BIST is busy changes only
+the stored bit. The tables then hold the last March data, so firmware reloads
+them before setting the enable again.
 
 Ordering and collisions
 -----------------------
@@ -556,7 +590,17 @@ Resets
 ------
 
 Each reset acts on its own domain only. Both must be held low for at least
-four cycles of their own clock while that clock runs.
+four cycles of their own clock while that clock runs. After power-up,
+``core_rst_n`` is released only after ``reg_rst_n`` has been held low for four
+running ``reg_clk`` cycles. Until the register reset has acted, the request
+register of the register side holds its power-up value, and if that is high the
+core serves an access with undefined address, data and direction as soon as it
+leaves reset.
+
+A reset takes effect at the third edge of its clock after the pin falls, or at
+the fourth when the fall misses the setup time of the first. Until then the
+domain runs on, so a track or an acknowledge due at the first two edges still
+leaves.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +618,9 @@ four cycles of their own clock while that clock runs.
      - no acknowledge while the core is in reset; a request still held when
        the core leaves reset is then served once
    * - first core cycle after ``core_rst_n`` release
-     - a candidate sampled at the first ``core_clk`` edge after the release
-       is ignored, and one at the third edge or later is seen (the second
-       edge is left open); the enable is off, so a seen candidate is dropped
+     - a candidate sampled at the first or second ``core_clk`` edge after the
+       release is ignored, and one at the fourth edge or later is seen (the
+       third is left open); the enable is off, so a seen candidate is dropped
        and counted
    * - ``reg_rst_n`` low
      - ``reg_ack`` falls and a request in progress is dropped on the register

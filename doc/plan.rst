@@ -555,8 +555,8 @@ March C- runs on all fourteen macros in parallel through their BIST ports::
 The background is all zeros or all ones across the word. Each macro's
 comparator checks the capture register one cycle after it loads, against the
 expected background, inverted when the control page's invert bit is set, and
-sets the macro's sticky fail flag on any mismatch. A run takes 10 x 256
-operations plus the entry and exit sequence.
+sets the macro's sticky fail flag on any mismatch. The interface document,
+section Control page, gives the length of a run.
 
 BIST start clears the fitter enable and waits until the last accepted
 candidate has left the pipeline (the valid pipeline is empty). Every macro is
@@ -601,10 +601,11 @@ Four macro rows run west to east:
   ``u_drift2``, ``u_lr1``, and ``u_arc`` at its east end.
 
 Macros in a row stand 60 um apart, which leaves vertical channels on Metal2 to
-Metal4 through the row, and cells keep 37.8 um (ten rows) clear of every macro
-edge, which leaves room for the pins to escape. Rows M1 and M2 stand 9.6 um
-apart. The longest row (M1, M2) is 2,035 um with its gaps, so a core narrower
-than about 2,100 um needs a new cut. Two logic channels of about 400 um run between the
+Metal4 through the row. The rows are cut 37.8 um (ten rows) from the north and
+south edges of every macro, so that the pins on one of them can escape, and
+9.6 um from its east and west edges. Rows M1 and M2 stand 9.6 um apart. The
+longest row (M1, M2) is 2,035 um with its gaps, so a core narrower than about
+2,100 um needs a new cut. Two logic channels of about 400 um run between the
 rows: the upper one carries the axial path and the circle solver, the lower one
 the stereo unit, the line fit and the output. M1 and M2 leave a corridor at
 their east end, where the circle results pass down to the stereo unit.
@@ -749,8 +750,8 @@ Three changes followed the freeze:
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
-Global routing keeps Metal2 at 0.65 and Metal3 at 0.5 of their tracks, and the upper layers at
-0.85, because a crowded Metal2 slows the detailed router most. Clock nets route on Metal4 and
+Global routing keeps 0.35 of the Metal2 tracks, 0.5 of Metal3 and 0.85 of the upper layers,
+because a crowded Metal2 slows the detailed router most. Clock nets route on Metal4 and
 above. Every macro input, and every gate that a macro output drives, gets an antenna diode
 first (one per net and macro, none on a net already at the fanout limit), because the macros'
 LEF views carry no antenna figures.
