@@ -113,6 +113,7 @@ module aquifer_tf_tb;
   bit           track_judge = 0;
   bit           hold_armed = 0;
   logic [103:0] hold_value = '0;
+  int           hold_changes = 0;   // changes of trk_data without trk_valid
   int           tracks_received = 0;
   int           presented = 0;
   int unsigned  drop_edges [$];     // input edges of candidates sent to be dropped
@@ -413,8 +414,12 @@ module aquifer_tf_tb;
         fail("trk_valid is unknown");
       else if (trk_valid)
         check_track();
-      else if (hold_armed && trk_data !== hold_value)
-        fail($sformatf("trk_data changed while trk_valid was low: %h to %h", hold_value, trk_data));
+      else if (hold_armed && trk_data !== hold_value) begin
+        fail($sformatf("trk_data changed at edge %0d while trk_valid was low: %h to %h", core_edge, hold_value,
+                       trk_data));
+        hold_changes++;
+        hold_value = trk_data;
+      end
     end
   end
 
@@ -827,7 +832,6 @@ module aquifer_tf_tb;
   task automatic core_reset_assert();
     expected_t entry;
     core_rst_n = 1'b0;
-    hold_armed = 1'b0;
     #0.1;
     while (expect_queue.size() != 0) begin
       entry = expect_queue.pop_front();
@@ -843,13 +847,6 @@ module aquifer_tf_tb;
       #1.0;
     core_rst_n = 1'b1;
     core_release_time = $realtime;
-    fork
-      begin
-        repeat (4) @(negedge core_clk);
-        hold_value = trk_data;
-        hold_armed = 1'b1;
-      end
-    join_none
   endtask
 
   task automatic reg_reset_pulse(input string what);
@@ -1297,8 +1294,8 @@ module aquifer_tf_tb;
     join
     repeat (6) @(negedge core_clk);
 
-    // Candidates at the first and third edge after the release, and a read
-    // in the first reg_clk cycle
+    // Candidates at the first, second and fourth edge after the release, and a
+    // read in the first reg_clk cycle. The third edge is left open.
     known = loaded_address();
     word = stim_mem[WORKLOAD*MAX_LINES];
     @(negedge reg_clk);
@@ -1309,7 +1306,7 @@ module aquifer_tf_tb;
         cand_valid = 1'b1;
         cand_data = word[231:0];
         @(posedge core_clk);
-        @(negedge core_clk);
+        repeat (2) @(negedge core_clk);
         cand_valid = 1'b0;
         @(negedge core_clk);
         cand_valid = 1'b1;
@@ -1326,7 +1323,7 @@ module aquifer_tf_tb;
     join
     repeat (LATENCY + SLOT_CYCLES) @(negedge core_clk);
     reg_read_check(CTRL, 32'h0, "CTRL after the core reset");
-    check_dropped(1, "after the core reset (third edge taken, first not)");
+    check_dropped(1, "after the core reset (fourth edge taken, first and second not)");
     read_status(status);
     if (status !== 32'h0)
       fail($sformatf("STATUS %08h after the core reset", status));
@@ -1545,6 +1542,128 @@ module aquifer_tf_tb;
     check_dropped(expected_drops, "workload after register resets");
   endtask
 
+  // TRACK RESET RUN
+  // Next accepted line, with a track word other than that of the given line
+  function automatic int next_distinct(input int line);
+    int next;
+    next = line;
+    for (int n = 0; n < stim_count[WORKLOAD]; n++) begin
+      next = (next + 1) % stim_count[WORKLOAD];
+      if (expect_mem[WORKLOAD*MAX_LINES+next][104]
+          && expect_mem[WORKLOAD*MAX_LINES+next][103:0] != expect_mem[WORKLOAD*MAX_LINES+line][103:0])
+        return next;
+    end
+    return -1;
+  endfunction
+
+  // Two candidates six edges apart, and a core reset that falls the given time after a core_clk rise,
+  // so that the second track is due at the given edge after the fall. The first track has left by
+  // then, and trk_data must keep its word if the second is lost.
+  task automatic reset_before_track(input int first, input int second, input int due, input real phase,
+                                    output bit left);
+    expected_t entry;
+    int unsigned due_edge;
+    int unsigned fall_edge;
+
+    present(WORKLOAD, first, STRICT);
+    repeat (SLOT_CYCLES - 1) idle_cycle();
+    present(WORKLOAD, second, STRICT);
+    due_edge = core_edge + 1 + LATENCY;
+    fall_edge = due_edge - due;
+    idle_cycle();
+
+    while (core_edge < fall_edge - 1)
+      @(negedge core_clk);
+    #(core_period / 2.0 + phase);
+    core_rst_n = 1'b0;
+
+    // Tracks due at the first two edges after the fall still leave
+    while (core_edge < fall_edge + 2)
+      @(negedge core_clk);
+    #0.1;
+    foreach (expect_queue[i])
+      if (expect_queue[i].sample_edge + LATENCY <= fall_edge + 2)
+        fail($sformatf("workload line %0d: track due at edge %0d never left (core reset fell after edge %0d)",
+                       expect_queue[i].line, expect_queue[i].sample_edge + LATENCY, fall_edge));
+
+    // A fall this close before an edge may miss its setup, and the reset then acts one edge
+    // later. Tracks still queued are lost, so any later trk_valid fails as an unexpected track.
+    if (core_period - phase < 0.5) begin
+      @(negedge core_clk);
+      #0.1;
+    end
+    left = 1'b1;
+    while (expect_queue.size() != 0) begin
+      entry = expect_queue.pop_front();
+      if (entry.sample_edge + LATENCY == due_edge)
+        left = 1'b0;
+    end
+
+    repeat (6) @(negedge core_clk);
+    core_reset_release();
+    set_enable(1'b1);
+  endtask
+
+  task automatic run_track_reset();
+    real phases [6];
+    int first;
+    int second;
+    int acting;
+    int resets;
+    int met;
+    int changed;
+    int changes_before;
+    bit left;
+
+    load_source(WORKLOAD);
+    load_writes(0, "tables_load");
+    load_tables(0);
+    set_enable(1'b1);
+
+    // Fall times from just after one core_clk rise to just before the next
+    phases = '{0.1, 0.2 * core_period, 0.4 * core_period, 0.6 * core_period, 0.8 * core_period,
+               core_period - 0.1};
+    resets = 0;
+    met = 0;
+    changed = 0;
+    first = repeat_line();
+    foreach (phases[p]) begin
+      acting = 0;
+      for (int due = 1; due <= SLOT_CYCLES; due++) begin
+        second = next_distinct(first);
+        if (second < 0) begin
+          fail("the workload has no two accepted lines with different tracks");
+          finish_run();
+        end
+        changes_before = hold_changes;
+        reset_before_track(first, second, due, phases[p], left);
+        resets++;
+        if (hold_changes != changes_before)
+          changed++;
+
+        // The reset acts at the first edge whose due track is lost.
+        if (!left && acting == 0) begin
+          acting = due;
+          met++;
+        end
+        first = next_distinct(second);
+      end
+      $display("track_reset: core reset %0.2f ns after a core_clk rise acted at edge %0d after the fall",
+               phases[p], acting);
+    end
+    $display("track_reset: %0d core resets, %0d met a due track at the edge at which the reset acted, %0d changed trk_data without trk_valid",
+             resets, met, changed);
+    if (met == 0)
+      fail("no core reset met a due track at the edge at which it acted");
+
+    // Traffic after the last reset
+    clear_dropped();
+    traffic_stop = 1'b0;
+    drive_stream(WORKLOAD, 0, 60, STRICT, 1'b0);
+    wait_drain("after the core resets");
+    check_dropped(expected_drops, "after the core resets");
+  endtask
+
   // BIST RUNS
   task automatic bist_pass(input string what);
     logic [31:0] status;
@@ -1737,6 +1856,7 @@ module aquifer_tf_tb;
       "update":       run_update();
       "core_reset":   run_core_reset();
       "reg_reset":    run_reg_reset();
+      "track_reset":  run_track_reset();
       "bist":         run_bist();
       "bist_traffic": run_bist_traffic();
       default:        fail({"unknown test ", test_name});
