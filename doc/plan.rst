@@ -722,7 +722,7 @@ The RTL is frozen at commit 32de1ea, the one the third full pass was built from.
 an RTL change needs a reason from a report, a review or a failing test, written in its commit
 message and in a run record under runs/.
 
-Three changes followed the freeze:
+Four changes followed the freeze:
 
 * Register read-back. After the ECO of the fourth pass every remaining setup miss ended on the
   register core's read-data register (103 endpoints, worst -6.296 ns at the slow corner, in the
@@ -745,6 +745,12 @@ Three changes followed the freeze:
   group 1, the line fit's hit store to group 2 and the axial square products and sums to group 3,
   which gives 24.81 to 25.18 % per group in ``build/h_bal``. Only the clocks of these registers
   changed.
+* Output register at reset. When the synchronized core reset acted at the edge at which a track
+  was due, ``trk_valid`` stayed low but ``trk_data`` loaded the discarded track, because the
+  output register's clock gate was enabled by the valid pipeline alone, which the same edge
+  clears. The gate is now enabled only outside reset, as the interface document's rule for
+  ``trk_data`` under "Track word" asks. The testbench run ``track_reset`` sweeps core resets
+  across due tracks and failed before the change (record "Fifteenth pass").
 
 
 Routing and ECO
