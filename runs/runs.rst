@@ -298,3 +298,13 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; antenna passes; drc passes (3 of 3)
      - 1,396,634 (53.77 %)
      - fourteenth-pass
+   * - fifteenth-pass
+     - 21d646e
+     - ``make views`` from an empty folder in a clean worktree of commit 10c6833 (the output register's gate at reset); repair completed, test-mode hold stages running
+     - -0.431 after repair (flow, slow)
+     - -3.33 after repair
+     - +0.046 (fast, flow, after repair)
+     -
+     -
+     - 2,212,234 with the macros after repair (53 %)
+     - fifteenth-pass

@@ -1,0 +1,95 @@
+Fifteenth full pass: output register at reset
+=============================================
+
+The RTL change
+--------------
+
+With every table loaded and the enable set, a core reset whose synchronized level acted at the
+edge at which a track was due kept ``trk_valid`` low but let ``trk_data`` load the discarded
+track. The interface document, section "Track word", says that ``trk_data`` holds its last value
+while ``trk_valid`` is low. The output register's clock gate (``u_output.u_output_gate``) was
+enabled by ``stage_valid[53]`` alone. ``trk_valid`` is cleared by the synchronous reset at that
+edge, but the valid pipeline is cleared at the same edge, so ``stage_valid[53]`` was still high
+in the cycle before it and the gate opened. The enable is now ``stage_valid[53] && !rst``
+(commit 21d646e). The other registers that drive ports with a hold rule (``reg_ack``,
+``reg_err`` and ``reg_rdata``) are cleared by their domain's reset and were not affected.
+
+The testbench had switched its ``trk_data`` hold check off from each core reset's fall to four
+cycles after the release, which hid the fault. The check now stays on through every reset, and
+the new run ``track_reset`` sweeps 36 core resets: the fall at six times within the ``core_clk``
+period, each with a track due at one of the first six edges after it (commit 44298de).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``track_reset``
+     - RTL before the change
+     - RTL 21d646e
+   * - Core resets
+     - 36
+     - 36
+   * - Edge at which the reset acted (every fall time)
+     - third
+     - third
+   * - Resets that met a due track at that edge
+     - 6
+     - 6
+   * - Resets that changed ``trk_data`` without ``trk_valid``
+     - 6
+     - 0
+   * - Verdict
+     - BENCH FAIL, 6 errors
+     - BENCH PASS
+
+The first failure on the old RTL::
+
+    ERROR 286459.300 ns, track_reset: trk_data changed at edge 39241 while trk_valid was low: 00e140f13000cef714fe84ff84 to 010040fc2c0101e5c40178ff85
+
+RTL simulation has no setup time, so the fall 0.1 ns before an edge behaves like the others, and
+the case in which the reset acts one edge later is not exercised. On the changed RTL the CI dry
+run of commit 4d53797 (``.ci/run`` on a clean clone with an empty HOME, 1,527 s) passed design
+(14 of 14), bench (15 of 15, eleven runs), coverage (99.71 % lines, 98.80 % branches) and
+mutants (30 of 30 overall, 18 of 20 in control logic, the two survivors those listed in the
+testbench notes).
+
+The layout run
+--------------
+
+``make views`` runs in a clean worktree of commit 10c6833 (RTL, constraints and flow as at
+4d53797; the later commits change only the testbench and documents) with an empty build folder.
+Thread counts are the Makefile's. The stages ran several times slower than in the fourteenth
+pass on this session's machine, with the same flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Fourteenth pass (s)
+   * - synth, floorplan, scan, pdn
+     - 143, 24, 56, 72
+     - 64, 9, 18, 29
+   * - place, stitch
+     - 834, 86
+     - 313, 22
+   * - cts, macro_clock
+     - 580, 698
+     - 97, 214
+   * - repair
+     - 247
+     - 71
+
+After repair the worst setup slack at slow is -0.431 ns (TNS -3.33 ns; +0.024 ns in the
+fourteenth pass), on a path from the circle solver's result multiplier to ``kappa[2]`` in which
+one ``sg13g2_o21ai_1`` drives 0.09 pF with 1.41 ns of slew. Hold at fast is +0.046 ns after the
+stage's repair to 0.05 ns. The later stages and the ECO rounds repair setup again; the flow was
+not changed for this pass.
+
+Early sign-off checks on this build, from a checkout of the changed testbench where the bench
+is concerned:
+
+* ``equiv`` 6 of 6 and ``rtl`` 7 of 7 on the synthesized netlist (``rtl`` is not a full proof:
+  38 of 31,136 compare points of the lane squares rest on 20,000 random cycles, as before).
+* ``structure`` 7 of 7 and ``crossings`` 10 of 10 on ``repair.odb``.
+* ``gatesim`` 22 of 22 on the synthesized netlist and ``repair.odb``'s netlist, with the
+  testbench of commit 44298de (all eleven runs from three random starts and from all ones).

@@ -12,7 +12,12 @@ The picture is the final layout of the fourteenth pass (`build/aquifer_tf`), dra
 
 ## Targets and results
 
-The figures below come from the fourteenth pass (`runs/fourteenth-pass.rst`): `make repair`
+The current RTL is not signed off. Commit 21d646e changed the output register after release 1.2
+(Status, below), and the fifteenth pass, which lays out that RTL, has not yet reached sign-off.
+The layout figures below are those of release 1.2 and its RTL 531b371. The testbench figures
+are of the current RTL.
+
+The layout figures come from the fourteenth pass (`runs/fourteenth-pass.rst`): `make repair`
 on a clean checkout of commit 986bf6a (RTL 531b371) with an empty build folder, the two test-mode
 hold stages run again after the hold change, and `make signoff` on a clean checkout of commit
 a50bd74, which ran every stage from global route on, the seven ECO rounds, the finish, the views,
@@ -23,16 +28,16 @@ sign-off verdict:
 
 Every own check passes on the final netlist and database (scan shift, MBIST, reset,
 utilization, clock trees, hold-buffer share, scan targets, IR of the shift and MBIST loads),
-and `make signoff` ends with status 0: the block is signed off at this pass. `runs/runs.rst` lists the runs.
+and `make signoff` ends with status 0: the block was signed off at this pass. `runs/runs.rst` lists the runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock | 137 MHz (7.30 ns) at the slow corner | met: sign-off setup +0.140 ns at slow in func and mbist, +1.392 ns in shift and capture; -1.549 ns routed before the ECO (flow extraction) | fourteenth-pass, `make signoff` |
 | Hold | met at slow and fast in every mode | met in all four modes at all three corners: worst +0.049 ns at fast and +0.077 ns at typical in every mode | fourteenth-pass, `make signoff` |
 | ECO | the last misses mended on the routed database | seven scripted rounds on sign-off's SPEF, the last three with 2 % more capacitance at slow: 242, 10, 0, 0, 7, 0 and 0 cells added, each routed again with 0 violations; setup -1.549 ns on the flow's extraction before round one, +0.141 ns after it and +0.140 ns after rounds two and five; 78 slew and capacitance pins on sign-off's SPEF before the rounds, 0 after the fifth | fourteenth-pass |
-| Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload` on RTL 531b371 (`signoff` bench, fourteenth-pass `make signoff`) |
-| Latency | constant, at most 56 cycles | 54 cycles for every track | testbench `workload` on RTL 531b371 |
-| Register access | the interface document's bound | at most eleven core cycles for a table access (seven without a wait), checked by the testbench's access-time monitor | testbench `regs` on RTL 531b371 |
+| Throughput | 22.8 M candidates/s | 22.831 M tracks/s | testbench `workload` on RTL 21d646e (`signoff` bench in the CI dry run of commit 4d53797) |
+| Latency | constant, at most 56 cycles | 54 cycles for every track | testbench `workload` on RTL 21d646e |
+| Register access | the interface document's bound | at most eleven core cycles for a table access (seven without a wait), checked by the testbench's access-time monitor | testbench `regs` on RTL 21d646e |
 | Cells | about 31,000 (FIT_WIDTH 14 to 18); planned 72,000 since the trial synthesis | 73,843 logic cells (sign-off size passes) | fourteenth-pass, `make signoff` |
 | Outline | 1.6:1, 53 % utilization; die area 4.50 to 4.60 mm2 | frozen: 2714.88 x 1693.44 um die (1.603, 4.598 mm2), core 2616.00 x 1595.16 um; 53.14 % after repair, 53.69 % routed, 53.77 % after the seventh ECO round (52 to 54 %; 54.21 % in the thirteenth pass) | fourteenth-pass, `scripts/check_layout.tcl` |
 | Scan | 32 chains within 5 %, groups of 8 chains, none over 30 %; a synchronizer's first stage outside the chains, feeding its second stage alone | pass: chains of 279 to 285 (2.15 %), groups 24.7 / 25.1 / 25.2 / 25.0 %, the four synchronizers clean | fourteenth-pass, `scripts/check_scan.py` |
@@ -48,9 +53,9 @@ and `make signoff` ends with status 0: the block is signed off at this pass. `ru
 | Detailed route, antennas | no violation | 0 violations; `signoff` antenna and routing pass (1 of 1, 6 of 6) | fourteenth-pass, `make signoff` |
 | LVS | `signoff` lvs | pass (12 of 12) | fourteenth-pass, `make signoff` |
 | DRC | `signoff` drc | pass (3 of 3) on the final GDS after seven ECO rounds, 3,065 s in the whole run at 8 jobs; the SRAMs are the kit's black boxes, density not checked | fourteenth-pass |
-| Testbench | all runs pass on RTL | 14 of 14 `signoff` bench items | fourteenth-pass, `make signoff` |
-| Coverage | 90 % of lines and branches | 99.71 % lines, 98.80 % branches | fourteenth-pass, `make signoff` |
-| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % | fourteenth-pass, `make signoff` |
+| Testbench | all runs pass on RTL | 15 of 15 `signoff` bench items (eleven runs) on RTL 21d646e | CI dry run of 4d53797 |
+| Coverage | 90 % of lines and branches | 99.71 % lines, 98.80 % branches on RTL 21d646e | CI dry run of 4d53797 |
+| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % (30 of 30, 18 of 20) on RTL 21d646e | CI dry run of 4d53797 |
 | Static IR drop | 1.6 % at the load per rail | `signoff` ir pass (2 of 2), 0.316 % (3.79 mV) on the functional load of 82.6 mW; shift 0.138 % VDD / 0.150 % VSS (47.0 mW), MBIST 0.423 % VDD / 0.482 % VSS (151.1 mW) | fourteenth-pass, `scripts/ir_modes.tcl`, `make signoff` |
 | Electrical | `signoff` electrical | met: slew, capacitance and fanout in every mode and corner (37 of 37) | fourteenth-pass, `make signoff` |
 
@@ -60,7 +65,22 @@ Closed: specification, interface with the complete table address map (checked ag
 decode in CI), review tables, reference model, full RTL at FIT_WIDTH 14 and its testbench,
 constraints for the four modes, scan groups balanced by pipeline stage, and the flow from
 synthesis to GDS with hand-off views that are read back once each. RTL freeze is declared at
-commit 32de1ea, with three changes after it, each with its reason (`doc/plan.rst`, RTL freeze).
+commit 32de1ea, with four changes after it, each with its reason (`doc/plan.rst`, RTL freeze).
+
+The fourth change came after release 1.2 (commit 21d646e, `runs/fifteenth-pass.rst`). When the
+synchronized core reset acted at the edge at which a track was due, `trk_valid` stayed low but
+`trk_data` loaded the discarded track, against the interface document's rule that `trk_data`
+holds while `trk_valid` is low. The output register's clock gate is now enabled only outside
+reset. The testbench's `trk_data` hold check, which was off during core resets, now stays on,
+and its new run `track_reset` failed at all six resets that met a due track on the old RTL and
+passes on the new one. The fifteenth pass lays out the changed RTL from an empty build folder in
+a clean worktree of commit 10c6833 (`make views`, then `make signoff` with the testbench of
+the latest commit). It had completed the stages to timing repair (setup -0.431 ns at slow after repair, which the later stages repair) and was in the shift-mode hold stage at the commit of this text; the stages run about three times slower on this machine than in the fourteenth pass (`runs/fifteenth-pass.rst`). Until it is signed off, release 1.2 describes a design
+whose `trk_data` can change while `trk_valid` is low at a core reset.
+
+No ECO script or metal-change patch belongs to the layout of release 1.2 alone: the ECO rounds
+are stages of the flow (`flow/eco.tcl`, `flow/eco_mend.tcl`) and run on every pass, the
+fifteenth too.
 
 The fourteenth pass changes the hold stages of the shift and capture modes (commit a50bd74): a
 path between registers of one tree, which func times with the same slack and which the repair
@@ -68,7 +88,7 @@ stage and every ECO round repair in func, now gets the functional margin of 0.05
 only paths between trees, through lockup latches and at ports keep 0.15 ns. The two stages gave
 309 delay cells instead of 1,383, and utilization fell from 54.21 % to 53.77 %, within the own
 check's 52 to 54 % for the first time in a whole run. Every `signoff` check passes on it
-(SIGNOFF PASS, above) and every own check passes, so the block is signed off at this pass;
+(SIGNOFF PASS, above) and every own check passes, so the block was signed off at this pass;
 `signoff/pending` keeps only the global-route overflow, a flow target.
 
 Release 1.2 is commit 8f4e0a7, whose flow, RTL and constraints are those of a50bd74 (the
@@ -82,6 +102,9 @@ Later commits change only documents; the integration notes for release 1.2 came 
 one, bcf8fcf. Release 1.1 (commit 3c93855, the thirteenth pass) is superseded.
 
 Open:
+
+* The layout of RTL 21d646e (fifteenth pass) is not finished, so neither the whole `signoff`
+  run nor the own checks have run on the current RTL.
 
 * Global routing ends with 41 overflows (1 in the thirteenth pass), which the detailed router
   clears; they come from the incremental routes after the first route (`signoff/pending`).
