@@ -14,6 +14,11 @@ mode (+0.067 to +0.073 ns before), and the pins are where they were (the pin tab
 from its DEF is the same). Against release 1.0 (the twelfth pass) its clock trunks no longer
 detour below rows M1 and M2, and its mean clock insertion is about 0.4 ns shorter. The open items are listed under Known limits.
 
+Release 1.2 has a fault at core reset: when the synchronized core reset acts at the edge at which
+a track is due, ``trk_valid`` stays low but ``trk_data`` changes to the discarded track's word.
+Logic that samples ``trk_data`` only with ``trk_valid`` is not affected. The RTL is mended
+(commit 21d646e); its layout is not yet signed off, so it has no release and no views yet.
+
 Hand-off views
 --------------
 
