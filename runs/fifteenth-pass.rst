@@ -75,15 +75,19 @@ pass on this session's machine, with the same flow:
    * - cts, macro_clock
      - 580, 698
      - 97, 214
-   * - repair
-     - 247
-     - 71
+   * - repair, hold_shift, hold_capture
+     - 247, 3,645, 3,320
+     - 71, 1,475, 1,617
 
 After repair the worst setup slack at slow is -0.431 ns (TNS -3.33 ns; +0.024 ns in the
 fourteenth pass), on a path from the circle solver's result multiplier to ``kappa[2]`` in which
 one ``sg13g2_o21ai_1`` drives 0.09 pF with 1.41 ns of slew. Hold at fast is +0.046 ns after the
 stage's repair to 0.05 ns. The later stages and the ECO rounds repair setup again; the flow was
 not changed for this pass.
+
+The test-mode hold stages gave 130 delay cells in shift (1 to 0.05 ns and 129 between trees,
+through lockup latches and at ports to 0.15 ns) and 194 in capture (31 and 163), against 97
+and 212 in the fourteenth pass. Both end at +0.050 ns of hold at fast.
 
 Early sign-off checks on this build, from a checkout of the changed testbench where the bench
 is concerned:
