@@ -78,6 +78,9 @@ pass on this session's machine, with the same flow:
    * - repair, hold_shift, hold_capture
      - 247, 3,645, 3,320
      - 71, 1,475, 1,617
+   * - global_route
+     - 2,693
+     - 1,380
 
 After repair the worst setup slack at slow is -0.431 ns (TNS -3.33 ns; +0.024 ns in the
 fourteenth pass), on a path from the circle solver's result multiplier to ``kappa[2]`` in which
@@ -97,3 +100,24 @@ is concerned:
 * ``structure`` 7 of 7 and ``crossings`` 10 of 10 on ``repair.odb``.
 * ``gatesim`` 22 of 22 on the synthesized netlist and ``repair.odb``'s netlist, with the
   testbench of commit 44298de (all eleven runs from three random starts and from all ones).
+
+Global route (``global_route.odb``, flow figures at slow on the global routes' estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This pass
+     - Fourteenth pass
+   * - Setup WNS before and after the stage's repair
+     - -4.851 ns, -1.025 ns (TNS -14.39 ns)
+     - -4.037 ns, -0.924 ns
+   * - Hold WNS at fast after repair
+     - +0.050 ns
+     - +0.050 ns
+   * - Overflow at the end
+     - 21 in 20 gcells
+     - 41 in 41 gcells
+   * - Group means, register domain after group 3, macro branch offset
+     - within 56 ps, 0.015 ns, 1.118 ns
+     - within 70 ps, 0.022 ns, 1.195 ns
