@@ -78,9 +78,9 @@ pass on this session's machine, with the same flow:
    * - repair, hold_shift, hold_capture
      - 247, 3,645, 3,320
      - 71, 1,475, 1,617
-   * - global_route
-     - 2,693
-     - 1,380
+   * - global_route, detail_route
+     - 2,693, 4,940
+     - 1,380, 1,880
 
 After repair the worst setup slack at slow is -0.431 ns (TNS -3.33 ns; +0.024 ns in the
 fourteenth pass), on a path from the circle solver's result multiplier to ``kappa[2]`` in which
@@ -121,3 +121,22 @@ Global route (``global_route.odb``, flow figures at slow on the global routes' e
    * - Group means, register domain after group 3, macro branch offset
      - within 56 ps, 0.015 ns, 1.118 ns
      - within 70 ps, 0.022 ns, 1.195 ns
+
+Detailed route (``detail_route.odb``): 0 router violations after each of three antenna rounds
+(38, 6 and 3 nets over the ratio before them); the flow's antenna check still found 1 net and
+1 pin over the ratio after the third round, which the ECO rounds' antenna repair and sign-off's
+``antenna`` item judge next. The trunks after antenna repair are routed at 1.00 to 1.08 times
+their box (``clock_trunk_group3_lower_net``, 670 um for 618 um, the worst). Timing on the flow's
+extraction at slow: setup WNS -1.366 ns (TNS -13.44 ns; -1.549 ns and -7.22 ns in the
+fourteenth pass), and hold at fast +0.011 ns, both of which the ECO rounds repair on sign-off's
+extraction.
+
+Where the pass stands
+---------------------
+
+The first ECO round had started (sign-off's extraction of ``detail_route.odb``) when this
+session's time ran short, and it was stopped there with the session. ``detail_route.odb`` and
+every earlier stage's database are kept in the build folder. The stamps hold the worktree's
+absolute paths, so the pass goes on from a worktree of commit 10c6833 at the same path. The ECO
+rounds, the finish, the views, the whole ``signoff`` run and the own checks have not run on
+this RTL, so nothing of the layout is signed off yet.

@@ -300,11 +300,11 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - fourteenth-pass
    * - fifteenth-pass
      - 21d646e
-     - ``make views`` from an empty folder in a clean worktree of commit 10c6833 (the output register's gate at reset); repair completed, test-mode hold stages running
-     - -0.431 after repair (flow, slow)
-     - -3.33 after repair
-     - +0.046 (fast, flow, after repair)
-     -
-     -
+     - ``make views`` from an empty folder in a clean worktree of commit 10c6833 (the output register's gate at reset); detailed route completed; stopped at the first ECO round with the session
+     - -0.431 after repair; -1.025 at global route; -1.366 routed (flow, extracted)
+     - -3.33 after repair; -14.39 at global route; -13.44 routed
+     - +0.011 (fast, flow, routed)
+     - 21 in 20 gcells at the end
+     - 0 router violations; flow antenna check 1 net
      - 2,212,234 with the macros after repair (53 %)
      - fifteenth-pass

@@ -75,7 +75,7 @@ reset. The testbench's `trk_data` hold check, which was off during core resets, 
 and its new run `track_reset` failed at all six resets that met a due track on the old RTL and
 passes on the new one. The fifteenth pass lays out the changed RTL from an empty build folder in
 a clean worktree of commit 10c6833 (`make views`, then `make signoff` with the testbench of
-the latest commit). It had completed the stages to timing repair (setup -0.431 ns at slow after repair, which the later stages repair) and was in the shift-mode hold stage at the commit of this text; the stages run about three times slower on this machine than in the fourteenth pass (`runs/fifteenth-pass.rst`). Until it is signed off, release 1.2 describes a design
+the latest commit). It has completed detailed routing (0 router violations; setup -1.366 ns at slow on the flow's extraction, -1.549 ns in the fourteenth pass, for the ECO rounds to repair; 21 global-route overflows in 20 gcells) and stopped at the first ECO round when this session's time ran short, since the stages ran about two to three times slower on this machine than in the fourteenth pass (`runs/fifteenth-pass.rst`). Until it is signed off, release 1.2 describes a design
 whose `trk_data` can change while `trk_valid` is low at a core reset.
 
 No ECO script or metal-change patch belongs to the layout of release 1.2 alone: the ECO rounds
