@@ -75,8 +75,13 @@ reset. The testbench's `trk_data` hold check, which was off during core resets, 
 and its new run `track_reset` failed at all six resets that met a due track on the old RTL and
 passes on the new one. The fifteenth pass lays out the changed RTL from an empty build folder in
 a clean worktree of commit 10c6833 (`make views`, then `make signoff` with the testbench of
-the latest commit). It has completed detailed routing (0 router violations; setup -1.366 ns at slow on the flow's extraction, -1.549 ns in the fourteenth pass, for the ECO rounds to repair; 21 global-route overflows in 20 gcells) and stopped at the first ECO round when this session's time ran short, since the stages ran about two to three times slower on this machine than in the fourteenth pass (`runs/fifteenth-pass.rst`). Until it is signed off, release 1.2 describes a design
-whose `trk_data` can change while `trk_valid` is low at a core reset.
+the latest commit). It has completed detailed routing with 0 router violations. Setup is
+-1.366 ns at slow on the flow's extraction (-1.549 ns in the fourteenth pass), for the ECO
+rounds to repair, and global routing ended with 21 overflows in 20 gcells. The pass stopped at
+the first ECO round when this session's time ran short, because the stages ran two to three
+times slower on this machine than in the fourteenth pass (`runs/fifteenth-pass.rst`). Until it
+is signed off, release 1.2 describes a design whose `trk_data` can change while `trk_valid` is
+low at a core reset.
 
 No ECO script or metal-change patch belongs to the layout of release 1.2 alone: the ECO rounds
 are stages of the flow (`flow/eco.tcl`, `flow/eco_mend.tcl`) and run on every pass, the
@@ -98,17 +103,18 @@ ended, while the own checks ran):
 
     SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Later commits change only documents; the integration notes for release 1.2 came in the next
-one, bcf8fcf. Release 1.1 (commit 3c93855, the thirteenth pass) is superseded.
+The integration notes for release 1.2 came in the next commit, bcf8fcf, and the commits up to
+3fc2214 change only documents; the output-register change follows them. Release 1.1 (commit
+3c93855, the thirteenth pass) is superseded.
 
 Open:
 
 * The layout of RTL 21d646e (fifteenth pass) is not finished, so neither the whole `signoff`
   run nor the own checks have run on the current RTL.
-
-* Global routing ends with 41 overflows (1 in the thirteenth pass), which the detailed router
+* Global routing ends with 41 overflows (1 in the thirteenth pass, 21 in the fifteenth), which the detailed router
   clears; they come from the incremental routes after the first route (`signoff/pending`).
-* The test-mode hold stages take about 25 minutes each instead of one, likely because the hold
+* The test-mode hold stages take about 25 minutes each instead of one (an hour each on the
+  fifteenth pass's slower machine), likely because the hold
   false paths between the registers of each tree name about 2,200 registers a side (not profiled)
   (`doc/design_review.rst`, Hold margin by tree in the test modes, with the other weaknesses
   found by reasoning).
