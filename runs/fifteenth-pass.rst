@@ -134,9 +134,28 @@ extraction.
 Where the pass stands
 ---------------------
 
-The first ECO round had started (sign-off's extraction of ``detail_route.odb``) when this
-session's time ran short, and it was stopped there with the session. ``detail_route.odb`` and
-every earlier stage's database are kept in the build folder. The stamps hold the worktree's
-absolute paths, so the pass goes on from a worktree of commit 10c6833 at the same path. The ECO
-rounds, the finish, the views, the whole ``signoff`` run and the own checks have not run on
-this RTL, so nothing of the layout is signed off yet.
+The first ECO round stopped on the routed database::
+
+    electrical misses before the ECO: slew 36 capacitance 40
+    clock net clknet_5_10__leaf_clock_tap_group3_lower: 1 registers get clock_far_buffer_0
+    clock buffers added for far registers: 1
+    [WARNING STA-1651] .../slow_1p08V_125C.spef line 1751232, u_circle_solver.term_delay\[2\]\[2\]$_DFF_P_ not connected to net clknet_5_10__leaf_clock_tap_group3_lower.
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 156 EST-0104
+
+Sign-off's extraction read -1.366 ns of setup at slow and +0.011 ns of hold at fast before the
+round. The round gave one register far from its leaf buffer a clock buffer of its own
+(``buffer_far_clock_sinks``, ``flow/clock_sinks.tcl``), which creates and connects the cell in
+the database directly, outside the resizer. The error came in the trunk levelling that follows
+(``level_trunks``, ``flow/eco_mend.tcl``), after a placement estimate and a new read of
+sign-off's SPEF, in which that register still hangs on the old net. No earlier pass's ECO round
+added such a buffer. The gap-crossing trial and the sixth pass met the same error after edits
+outside the resizer. The likely cause is the edit's nets, marked for a new estimate while the
+parasitics come from the SPEF, when ``insert_buffer`` or the timer next updates them. This was
+read from the log and not yet tried.
+
+``detail_route.odb`` and every earlier stage's database are kept in the build folder, so the
+pass can go on from the first ECO round once the round is mended. The stamps hold the
+worktree's absolute paths, so it goes on from a worktree of the same commit at the same path.
+The ECO rounds, the finish, the views, the whole ``signoff`` run and the own checks have not
+run on this RTL, so nothing of its layout is signed off yet.

@@ -300,7 +300,7 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - fourteenth-pass
    * - fifteenth-pass
      - 21d646e
-     - ``make views`` from an empty folder in a clean worktree of commit 10c6833 (the output register's gate at reset); detailed route completed; stopped at the first ECO round with the session
+     - ``make views`` from an empty folder in a clean worktree of commit 10c6833 (the output register's gate at reset); detailed route completed; the first ECO round stopped with EST-0104 after adding a far clock-sink buffer
      - -0.431 after repair; -1.025 at global route; -1.366 routed (flow, extracted)
      - -3.33 after repair; -14.39 at global route; -13.44 routed
      - +0.011 (fast, flow, routed)

@@ -77,9 +77,11 @@ passes on the new one. The fifteenth pass lays out the changed RTL from an empty
 a clean worktree of commit 10c6833 (`make views`, then `make signoff` with the testbench of
 the latest commit). It has completed detailed routing with 0 router violations. Setup is
 -1.366 ns at slow on the flow's extraction (-1.549 ns in the fourteenth pass), for the ECO
-rounds to repair, and global routing ended with 21 overflows in 20 gcells. The pass stopped at
-the first ECO round when this session's time ran short, because the stages ran two to three
-times slower on this machine than in the fourteenth pass (`runs/fifteenth-pass.rst`). Until it
+rounds to repair, and global routing ended with 21 overflows in 20 gcells. The first ECO round
+then stopped with `EST-0104 inconsistent parasitics state` after it had given one far register
+a clock buffer of its own, an edit that no earlier pass's round made. The round is not yet
+mended, and the stages ran two to three times slower on this machine than in the fourteenth
+pass (`runs/fifteenth-pass.rst`). Until it
 is signed off, release 1.2 describes a design whose `trk_data` can change while `trk_valid` is
 low at a core reset.
 
@@ -110,7 +112,8 @@ The integration notes for release 1.2 came in the next commit, bcf8fcf, and the 
 Open:
 
 * The layout of RTL 21d646e (fifteenth pass) is not finished, so neither the whole `signoff`
-  run nor the own checks have run on the current RTL.
+  run nor the own checks have run on the current RTL. Its first ECO round stops with EST-0104
+  after the far clock-sink buffer (`runs/fifteenth-pass.rst`).
 * Global routing ends with 41 overflows (1 in the thirteenth pass, 21 in the fifteenth), which the detailed router
   clears; they come from the incremental routes after the first route (`signoff/pending`).
 * The test-mode hold stages take about 25 minutes each instead of one (an hour each on the
