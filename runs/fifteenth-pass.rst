@@ -50,7 +50,8 @@ the case in which the reset acts one edge later is not exercised. On the changed
 run of commit 4d53797 (``.ci/run`` on a clean clone with an empty HOME, 1,527 s) passed design
 (14 of 14), bench (15 of 15, eleven runs), coverage (99.71 % lines, 98.80 % branches) and
 mutants (30 of 30 overall, 18 of 20 in control logic, the two survivors those listed in the
-testbench notes).
+testbench notes). The CI dry run of commit 91d4c6c passed as well, in 1,873 s, beside the
+first ECO round.
 
 The layout run
 --------------
