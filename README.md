@@ -81,9 +81,8 @@ rounds to repair, and global routing ended with 21 overflows in 20 gcells. The f
 then stopped with `EST-0104 inconsistent parasitics state` after it had given one far register
 a clock buffer of its own, an edit that no earlier pass's round made. The round is not yet
 mended, and the stages ran two to three times slower on this machine than in the fourteenth
-pass (`runs/fifteenth-pass.rst`). Until it
-is signed off, release 1.2 describes a design whose `trk_data` can change while `trk_valid` is
-low at a core reset.
+pass (`runs/fifteenth-pass.rst`). Until it is signed off, release 1.2 describes a design whose
+`trk_data` can change while `trk_valid` is low at a core reset.
 
 No ECO script or metal-change patch belongs to the layout of release 1.2 alone: the ECO rounds
 are stages of the flow (`flow/eco.tcl`, `flow/eco_mend.tcl`) and run on every pass, the
@@ -114,12 +113,12 @@ Open:
 * The layout of RTL 21d646e (fifteenth pass) is not finished, so neither the whole `signoff`
   run nor the own checks have run on the current RTL. Its first ECO round stops with EST-0104
   after the far clock-sink buffer (`runs/fifteenth-pass.rst`).
-* Global routing ends with 41 overflows (1 in the thirteenth pass, 21 in the fifteenth), which the detailed router
-  clears; they come from the incremental routes after the first route (`signoff/pending`).
+* Global routing ends with 41 overflows (1 in the thirteenth pass, 21 in the fifteenth), which
+  the detailed router clears; they come from the incremental routes after the first route
+  (`signoff/pending`).
 * The test-mode hold stages take about 25 minutes each instead of one (an hour each on the
-  fifteenth pass's slower machine), likely because the hold
-  false paths between the registers of each tree name about 2,200 registers a side (not profiled)
-  (`doc/design_review.rst`, Hold margin by tree in the test modes, with the other weaknesses
+  fifteenth pass's slower machine), likely because the hold false paths between the registers
+  of each tree name about 2,200 registers a side (not profiled) (`doc/design_review.rst`, Hold margin by tree in the test modes, with the other weaknesses
   found by reasoning).
 * The cell count is more than twice the requirements' estimate; the two solvers take most of
   it (`runs/trial-synthesis.rst`).
