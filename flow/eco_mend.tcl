@@ -322,10 +322,12 @@ proc mend_port_registers {clock bar margin prefix} {
             $lead setLocation {*}[[$driver getInst] getLocation]
             $lead setPlacementStatus PLACED
             remove_unloaded_buffers $old
+            set ::odb_edits 1
             puts [format "port register %s: %.3f ns late, fed from %s" $pin_name $worst [$chosen getName]]
             incr moved
         } else {
             lassign [[$iterm getInst] getLocation] x y
+            settle_odb_edits
             for {set i 0} {$i < [padding_count [expr {-$worst - $margin}]]} {incr i} {
                 insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -401,6 +403,22 @@ proc unchain_buffer {inst} {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
+    set ::odb_edits 1
+}
+
+# Once sign-off's SPEF is read, the estimator keeps watching the database, and an edit made with
+# odb (unchain_buffer, a port register's lead buffer) leaves its nets marked for a new estimate.
+# The resizer's next command then stops with EST-0104 (inconsistent parasitics state): in the
+# fifteenth pass, level_trunks took a padding cell out of one trunk and stopped at the
+# insert_buffer of the next. A fresh placement estimate clears the marks; the SPEF is read again
+# once the edits are done (refresh_clock_parasitics), and the edits' choices are all made from
+# arrivals measured before the first of them.
+set ::odb_edits 0
+proc settle_odb_edits {} {
+    if {$::odb_edits} {
+        estimate_parasitics -placement
+        set ::odb_edits 0
+    }
 }
 
 proc level_trunks {tolerance prefix} {
@@ -452,6 +470,7 @@ proc level_trunks {tolerance prefix} {
             } elseif {$lag < -$tolerance} {
                 lassign [$trunk getLocation] x y
                 set count [padding_count [expr {-$lag}]]
+                settle_odb_edits
                 for {set i 0} {$i < $count} {incr i} {
                     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$trunk getName]/A] \
                         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
