@@ -138,7 +138,7 @@ proc legalize_edits {} {
 # rebuffer chain joins the routes of the buffer's two nets, which need not end at its pins
 # (GRT-0703, fifth pass), and rebuffering crashed (getPinGridPositions, eighth pass). The nets
 # around removed chains change pins, so the rule below routes them again.
-remove_rebuffer_chains
+remove_rebuffer_runs 3
 
 # CLOCK EDITS
 set regions [clock_regions]
@@ -200,7 +200,7 @@ repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 # Buffering can string one-load rebuffer cells along a path: 25 on u_line_fit.ss_ssz[1] to
 # nb_raw[12] in the eighth pass's third round, which then read -3.255 ns. As after placement,
 # the chains come out and their paths are mended by sizing.
-remove_rebuffer_chains
+remove_rebuffer_runs 3
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_buffering
 repair_hold 0.03
 

@@ -487,3 +487,71 @@ proc level_trunks {tolerance prefix} {
     }
     return [list $removed $added]
 }
+
+# REBUFFER RUNS
+# remove_rebuffer_chains (netlist.tcl) takes out every rebuffer cell next to another one. In the
+# ECO rounds that undid the repair of the fifteenth pass's worst path: in the first and second
+# rounds, repair_timing met u_circle_solver.error_q[8] (+0.009 and +0.040 ns on its estimate)
+# with one pair of rebuffer cells, the pair came out, and sizing alone left -0.087 and
+# -0.096 ns, so each round ended where it began. The chains that the rule is for were long
+# (25 cells in the eighth pass's third round, 50 in its fifth pass). Here a run of linked
+# rebuffer cells comes out only from the given length on.
+proc remove_rebuffer_runs {least} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match rebuffer* [$inst getName]]} {
+            dict set cells [$inst getName] $inst
+        }
+    }
+    set links [dict create]
+    dict for {name inst} $cells {
+        set near {}
+        foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set other [[$iterm getInst] getName]
+                if {$other ne $name && [dict exists $cells $other]} {
+                    lappend near $other
+                }
+            }
+        }
+        dict set links $name $near
+    }
+    set seen [dict create]
+    set names {}
+    set runs 0
+    set kept 0
+    dict for {name near} $links {
+        if {[dict exists $seen $name] || ![llength $near]} {
+            continue
+        }
+        set run {}
+        set stack [list $name]
+        dict set seen $name 1
+        while {[llength $stack]} {
+            set cell [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            lappend run $cell
+            foreach other [dict get $links $cell] {
+                if {![dict exists $seen $other]} {
+                    dict set seen $other 1
+                    lappend stack $other
+                }
+            }
+        }
+        if {[llength $run] >= $least} {
+            lappend names {*}$run
+            incr runs
+        } else {
+            incr kept [llength $run]
+        }
+    }
+    puts "rebuffer chain cells removed: [llength $names] in $runs runs of $least or more; kept in shorter runs: $kept"
+    # remove_buffers with no name would take out every buffer, the clock tree's too.
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+}
