@@ -132,31 +132,91 @@ extraction at slow: setup WNS -1.366 ns (TNS -13.44 ns; -1.549 ns and -7.22 ns i
 fourteenth pass), and hold at fast +0.011 ns, both of which the ECO rounds repair on sign-off's
 extraction.
 
-Where the pass stands
----------------------
+ECO rounds
+----------
 
-The first ECO round stopped on the routed database::
+The first attempt at the first round (``make signoff`` in the worktree of commit 10c6833) stopped
+on the routed database::
 
-    electrical misses before the ECO: slew 36 capacitance 40
-    clock net clknet_5_10__leaf_clock_tap_group3_lower: 1 registers get clock_far_buffer_0
-    clock buffers added for far registers: 1
-    [WARNING STA-1651] .../slow_1p08V_125C.spef line 1751232, u_circle_solver.term_delay\[2\]\[2\]$_DFF_P_ not connected to net clknet_5_10__leaf_clock_tap_group3_lower.
+    trunk clock_trunk_group0_upper: 1238 registers 0.120 ns behind group 0's mean, 1 of 4 padding cells taken out
     [ERROR EST-0104] inconsistent parasitics state
     Error: eco.tcl, 156 EST-0104
 
-Sign-off's extraction read -1.366 ns of setup at slow and +0.011 ns of hold at fast before the
-round. The round gave one register far from its leaf buffer a clock buffer of its own
-(``buffer_far_clock_sinks``, ``flow/clock_sinks.tcl``), which creates and connects the cell in
-the database directly, outside the resizer. The error came in the trunk levelling that follows
-(``level_trunks``, ``flow/eco_mend.tcl``), after a placement estimate and a new read of
-sign-off's SPEF, in which that register still hangs on the old net. No earlier pass's ECO round
-added such a buffer. The gap-crossing trial and the sixth pass met the same error after edits
-outside the resizer. The likely cause is the edit's nets, marked for a new estimate while the
-parasitics come from the SPEF, when ``insert_buffer`` or the timer next updates them. This was
-read from the log and not yet tried.
+Sign-off's extraction read -1.366 ns of setup at slow and +0.011 ns of hold at fast before it.
+The stop came inside ``level_trunks`` (``flow/eco_mend.tcl``), after it had taken one padding
+cell out of a trunk with odb and when it called ``insert_buffer`` for the next trunk. Once
+sign-off's SPEF is read, the estimator keeps watching the database, so the odb edit left nets
+marked for a new estimate, and the resizer's next command refuses to start with such marks.
+The far clock-sink buffer made just before (``clock_far_buffer_0`` for
+``u_circle_solver.term_delay[2][2]``) was not the cause, as the record of the last session
+guessed: a placement estimate follows it and clears the marks. Commit 8ad2527 runs a placement
+estimate before the resizer's next command whenever an odb edit came first (``settle_odb_edits``
+in ``level_trunks`` and ``mend_port_registers``); the SPEF is read again after the edits as
+before, and the edits' choices are made from arrivals measured before the first of them. With
+it the first round ran through (``make signoff`` in the same worktree moved to 8ad2527).
 
-``detail_route.odb`` and every earlier stage's database are kept in the build folder, so the
-pass can go on from the first ECO round once the round is mended. The stamps hold the
-worktree's absolute paths, so it goes on from a worktree of the same commit at the same path.
-The ECO rounds, the finish, the views, the whole ``signoff`` run and the own checks have not
-run on this RTL, so nothing of its layout is signed off yet.
+The first two rounds then showed that the rounds could not converge on this layout. In each,
+``repair_timing`` met the worst path, ``u_circle_solver.u_result_mult.p[11]`` through a carry
+chain to ``u_circle_solver.error_q[8]`` (+0.009 and +0.040 ns on its estimate), with one pair
+of rebuffer cells. The rule that takes out chains of rebuffer cells (``remove_rebuffer_chains``,
+written for runs of 25 and 50 cells in the fifth and eighth passes) took the pair out again, and
+sizing alone left -0.087 and -0.096 ns. Commit 3d683b5 gives the ECO rounds
+``remove_rebuffer_runs 3``, which takes out only runs of three or more linked rebuffer cells;
+the stages before the ECO keep the old rule, because ``flow/netlist.tcl`` is in their stamps.
+The third round's attempt with the old rule was stopped five minutes in, during its extraction.
+The first two rounds were kept: the third to seventh rounds ran with
+``make -o build/aquifer_tf/eco2.odb views`` in the worktree moved to 3d683b5, so that make
+treats the second round's database as up to date although its stamp holds the older scripts.
+A build from an empty folder at 3d683b5 would run all seven rounds with the new rule and need
+not give the same cells.
+
+Figures before a round are on sign-off's extraction of its input (slow for setup, fast for
+hold); figures after it are on the flow's extraction of its output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before: setup, hold, slew and capacitance misses
+     - Cells added, nets routed again, antenna rounds (nets over the ratio)
+     - After: setup, hold, misses
+     - Time (s)
+   * - 1 (8ad2527)
+     - -1.366 ns (TNS -13.44), +0.011 ns, 36 and 40
+     - 294, 800, three (39, 4, 0)
+     - -0.618 ns (TNS -3.37), +0.004 ns, 15 and 7
+     - 3,294
+   * - 2 (8ad2527)
+     - -0.618 ns, -0.039 ns, 15 and 7
+     - 25, 77, two (1, 0)
+     - -0.133 ns (TNS -0.94), +0.023 ns, 0 and 0
+     - 1,857
+   * - 3 (3d683b5)
+     - -0.133 ns (TNS -0.94), +0.023 ns, 0 and 0
+     - 9, 19, two (1, 0)
+     - +0.116 ns, +0.023 ns, 0 and 0
+     - 1,848
+   * - 4
+     - +0.116 ns, +0.023 ns, 0 and 0
+     - none: no setup, hold or electrical miss
+     - unchanged
+     - 117
+   * - 5 (slow capacitance +2 %)
+     - +0.040 ns, +0.023 ns, 0 and 3
+     - 6, 12, one (0)
+     - +0.116 ns, +0.023 ns, 0 and 0
+     - 1,239
+   * - 6 and 7 (slow capacitance +2 %)
+     - +0.040 ns, +0.023 ns, 0 and 0
+     - none: no setup, hold or electrical miss
+     - unchanged
+     - 89, 113
+
+In the first round the trunk levelling took three padding cells out of two trunks and added
+two to two others, and the worst path after it ran through two ``sg13g2_buf_1`` cells that
+``repair_design`` had added for fanout on ``u_reg_core.table_data[24]`` (0.51 pF and 3.18 ns of
+slew at slow on the routed wire). The second round's mends sized five drivers and buffered
+three nets on slew and capacitance misses; after it no slew or capacitance miss is left on the
+flow's extraction and the path is not among the worst (which cells it changed was not read).
+
+PASS_STANDS_REST
