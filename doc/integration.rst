@@ -225,8 +225,10 @@ core period (7.3 ns) and give it no hold check.
   after a core reset, so such a candidate is dropped and counted until firmware sets it.
 * While the core is in reset the register port gives no acknowledge. A request still held when
   the core leaves reset is served once.
-* After ``reg_rst_n`` rises, a request is taken once the release has passed the synchronizer
-  and the core's half of the handshake is idle.
+* After ``reg_rst_n`` rises, a request is taken at the third ``reg_clk`` edge after the release
+  at the earliest (the fourth when the release misses the setup time of the first), once the
+  core's half of the handshake is idle. The access bound of the interface document, section
+  Register port, counts from that edge.
 * Table contents are undefined at power-up and survive both resets. A core reset during BIST
   stops it and leaves the tables undefined.
 * While ``test_mode`` is high each reset comes straight from its pin. Both are held high during

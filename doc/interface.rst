@@ -234,7 +234,8 @@ For a write, and for an access with ``reg_err``, ``reg_rdata`` is zero.
 ``reg_clk`` may run slower than 20 MHz and may pause between any two edges. An
 access then waits for it.
 
-Counted from the ``reg_clk`` edge that samples ``reg_req`` high, ``reg_ack``
+Counted from the ``reg_clk`` edge that takes the request (the first that
+samples ``reg_req`` high once the register side is out of reset), ``reg_ack``
 rises by the fifth ``reg_clk`` edge at the rated clocks (137 MHz and 20 MHz),
 and a slower ``reg_clk`` needs no more edges. The bound allows every crossing
 path its full 7.3 ns and a late resolution in both synchronizers:
@@ -252,7 +253,7 @@ path its full 7.3 ns and a late resolution in both synchronizers:
 
 With no candidate in the pipeline a table access takes seven core cycles, the
 acknowledge reaches the register side by 94.9 ns, and ``reg_ack`` rises at the
-fourth edge.
+fourth edge counted from the same edge that takes the request.
 
 ``reg_err`` is set, and nothing changes, for an unmapped address, a write to a
 read-only register, a table access while BIST is pending or running, and a
@@ -628,5 +629,6 @@ leaves.
        address and data that it was given, and releases its half of the
        handshake
    * - first ``reg_clk`` cycle after ``reg_rst_n`` release
-     - a request is taken once the release has passed the synchronizer and
-       the core's half of the handshake is idle
+     - a request is taken at the third ``reg_clk`` edge after the release at
+       the earliest (the fourth when the release misses the setup time of the
+       first), once the core's half of the handshake is idle
