@@ -7,17 +7,14 @@ has its register port, clocks, resets and scan pins on the north edge. The block
 Metal1 to TopMetal1 and takes its supply from the chip's TopMetal2 at ten taps on the north and
 south edges.
 
-This is release 1.2. Every figure below, and the pin table, is from the fourteenth full pass
-(``runs/fourteenth-pass.rst``), unless it says otherwise. Against release 1.1 (the thirteenth
-pass) it carries 1,044 fewer hold delay cells, its worst hold slack at fast is +0.049 ns in every
-mode (+0.067 to +0.073 ns before), and the pins are where they were (the pin table generated
-from its DEF is the same). Against release 1.0 (the twelfth pass) its clock trunks no longer
-detour below rows M1 and M2, and its mean clock insertion is about 0.4 ns shorter. The open items are listed under Known limits.
-
-Release 1.2 has a fault at core reset: when the synchronized core reset acts at the edge at which
-a track is due, ``trk_valid`` stays low but ``trk_data`` changes to the discarded track's word.
-Logic that samples ``trk_data`` only with ``trk_valid`` is not affected. The RTL is mended
-(commit 21d646e); its layout is not yet signed off, so it has no release and no views yet.
+This is release 1.3. Every figure below, and the pin table, is from the fifteenth full pass
+(``runs/fifteenth-pass.rst``), unless it says otherwise. Against release 1.2 (the fourteenth
+pass), ``trk_data`` keeps its value when a core reset discards a track that is due at the edge at
+which the reset acts (in release 1.2 it loaded that track's word while ``trk_valid`` stayed low),
+the block was laid out again, so the pins have moved within their regions (the pin table below
+is generated from the new DEF and differs from release 1.2's), and the worst hold slack at fast
+is +0.023 ns in every mode (+0.049 ns before). Outline, pin regions, supply taps, layers and
+constraints are unchanged. The open items are listed under Known limits.
 
 Hand-off views
 --------------
@@ -143,27 +140,27 @@ chip's share of the budget. The heaviest load is MBIST.
      - VSS drop
      - Measured by
    * - functional (sign-off's workload run)
-     - 82.59 mW
-     - 68.8 mA
-     - at most 0.316 %
-     - at most 0.316 %
+     - 83.51 mW
+     - 69.6 mA
+     - 0.271 %
+     - 0.322 %
      - ``signoff`` ir
    * - MBIST (every macro accessed every cycle)
-     - 151.08 mW
-     - 125.9 mA
-     - 0.423 %
-     - 0.482 %
+     - 151.99 mW
+     - 126.7 mA
+     - 0.419 %
+     - 0.492 %
      - ``scripts/ir_modes.tcl``
    * - shift (random scan data)
-     - 47.03 mW
-     - 39.2 mA
-     - 0.138 %
-     - 0.150 %
+     - 46.96 mW
+     - 39.1 mA
+     - 0.135 %
+     - 0.149 %
      - ``scripts/ir_modes.tcl``
 
 The rail current is the power over 1.2 V. The split between the five taps of a rail was not
 measured. Spread evenly it is about 25 mA a tap at the MBIST load. At 1.25 times the MBIST load
-the VSS drop is 0.603 %, well inside the block's 2 %.
+the VSS drop is 0.615 %, well inside the block's 2 %.
 
 Clocks
 ------
@@ -201,9 +198,9 @@ hold check. All clocks have 220 ps of setup and 50 ps of hold uncertainty and 5 
 cells and nets.
 
 Port budgets are counted from the mean arrival of the clock at the block's registers, not from
-the clock pin. After routing that mean was 2.836 ns after ``core_clk`` at the slow corner, with
-group means 35 ps apart (the project's clock-tree check), and sign-off's mean ``core_clk``
-arrival was 2.830 ns at slow, 1.807 ns at typical and 1.245 ns at fast. A chip clock tree that
+the clock pin. After routing that mean was 2.840 ns after ``core_clk`` at the slow corner, with
+group means 40 ps apart (the project's clock-tree check), and sign-off's mean ``core_clk``
+arrival was 2.840 ns at slow, 1.814 ns at typical and 1.250 ns at fast. A chip clock tree that
 feeds the block has to allow for this insertion delay, which the timing models carry.
 
 Resets
@@ -295,7 +292,7 @@ Scan
 Every flop is a scan flop except the first stages of the four synchronizers. The flops are
 stitched after placement into 32 chains in four groups. Chains 8g to 8g+7 form group g, enter at
 ``scan_in[8g+i]``, leave at ``scan_out[8g+i]`` and shift on ``scan_clkg``. The chains do not
-invert. In the fourteenth pass they hold 9,041 flops, 279 to 285 a chain.
+invert. In the fifteenth pass they hold 9,041 flops, 279 to 285 a chain.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +332,7 @@ The register domain shifts in group 3. The protocol is:
   paths between groups are single-cycle paths.
 
 The SRAM macros are idle in both test modes and are covered by MBIST instead. The gate-level
-shift simulation passed every chain of the fourteenth pass's final netlist, with every macro idle
+shift simulation passed every chain of the fifteenth pass's final netlist, with every macro idle
 throughout.
 
 MBIST
@@ -360,18 +357,18 @@ ports. Firmware runs it through the register port (control page, kind 4):
 
 While BIST is pending or running, candidates are dropped and counted, and a table access or a
 ``CTRL`` write returns ``reg_err``. A second start is ignored. The gate-level MBIST check passed
-on the fourteenth pass's final netlist, with all fourteen macros passing, and all failing with the
+on the fifteenth pass's final netlist, with all fourteen macros passing, and all failing with the
 invert bit. The interface document, section Control page, defines the registers and gives the
 length of a run.
 
 Known limits
 ------------
 
-``signoff`` passes every check of the block in the fourteenth pass (SIGNOFF PASS, and again
-with ``--release``), and so do the project's own checks, utilization among them (53.77 %
-against 52 to 54 %). These items are open, each listed in the README, section Status:
+``signoff`` passes every check of the block in the fifteenth pass (SIGNOFF PASS with
+``--release``), and so do the project's own checks, utilization among them (53.64 % against 52
+to 54 %). These items are open, each listed in the README, section Status:
 
-* Global routing ends with 41 overflows, which the detailed router clears.
+* Global routing ends with 21 overflows in 20 gcells, which the detailed router clears.
 * drc runs with the SRAMs as the kit's black boxes and no density check.
 * The cell count is more than twice the plan's estimate.
 

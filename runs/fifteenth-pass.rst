@@ -219,4 +219,176 @@ slew at slow on the routed wire). The second round's mends sized five drivers an
 three nets on slew and capacitance misses; after it no slew or capacitance miss is left on the
 flow's extraction and the path is not among the worst (which cells it changed was not read).
 
-PASS_STANDS_REST
+The finish, the views and the own checks then ran on the seventh round's database
+(``make -o build/aquifer_tf/eco2.odb views`` and ``make -o build/aquifer_tf/eco2.odb -k
+checks``). The finish took 14 s; the routed wire is 5,048,478 um. The views were written and each
+read back once; the fast timing model has 498 pins and 801 arcs.
+
+Sign-off
+--------
+
+``make signoff`` was not used as a whole at this pass: its first call stopped in the first ECO
+round (above), and the rounds, views and checks were run by their own targets after the mends.
+The whole ``signoff`` run with ``--record`` was replaced, for time, by two runs on the seventh
+round's final layout:
+
+* ``signoff run signoff/aquifer_tf.toml --only placement,size,routing,power,slack,exceptions,
+  constrained,clocks,corners,parasitics,sdc --record --out build/signoff/record -j 5`` in the
+  worktree of commit 3d683b5 (1,555 s): 11 of 11 checks passed. Its figures are
+  ``runs/signoff.csv`` (commit 4945e98). Against the fourteenth pass's record, the excepted
+  endpoints rose from 2,032 to 2,228 (+9.6 %), more than the record's 2 % allows, so the
+  release needed the new file.
+* ``signoff run signoff/aquifer_tf.toml --release --out build/signoff/release -j 8`` from a
+  clean clone of commit 4945e98 with the pass's build folder (2,323 s to its last check)::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      N/A   frozen       the configuration freezes nothing
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      PASS  design       14 of 14 items passed, 5 s
+      PASS  placement    3 of 3 items passed, 94 s
+      PASS  bench        15 of 15 items passed, 99 s
+      PASS  size         2 of 2 items passed, 99 s
+      PASS  structure    7 of 7 items passed, 109 s
+      PASS  antenna      1 of 1 items passed, 220 s
+      PASS  equiv        6 of 6 items passed, 284 s
+      PASS  coverage     3 of 3 items passed, 326 s
+      PASS  grid         7 of 7 items passed, 409 s
+      PASS  crossings    10 of 10 items passed, 540 s
+      PASS  parasitics   3 of 3 items passed, 578 s
+      PASS  electrical   37 of 37 items passed, 580 s
+      PASS  slack        60 of 60 items passed, 592 s
+      PASS  corners      18 of 18 items passed, 597 s
+      PASS  macros       15 of 15 items passed, 1054 s
+      PASS  exceptions   3 of 3 items passed, 1396 s
+      PASS  clocks       44 of 44 items passed, 1397 s
+      PASS  constrained  33 of 33 items passed, 1397 s
+      PASS  sdc          43 of 43 items passed, 1400 s
+      PASS  routing      6 of 6 items passed, 1406 s
+      PASS  power        4 of 4 items passed, 1841 s
+      PASS  rtl          7 of 7 items passed, 1868 s
+      PASS  gatesim      22 of 22 items passed, 2059 s
+      PASS  mutants      2 of 2 items passed, 2153 s
+      PASS  lvs          12 of 12 items passed, 2174 s
+      PASS  ir           2 of 2 items passed, 2320 s
+      PASS  drc          3 of 3 items passed, 2323 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        4 of 4 items passed, 0 s
+      N/A   faults       no [[fault]] is listed for this run
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS aquifer_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The record check compared 17 figures with ``runs/signoff.csv`` and passed. drc ran the
+  kit's 590 rules with the SRAMs as the kit's black boxes and without density; rtl is not a
+  full proof: 40 of 31,136 compare points (the line fit's lane squares) rest on 20,000 random
+  cycles (38 in the fourteenth pass). Static drop on the functional load: VDD 0.271 %, VSS
+  0.322 % (3.86 mV). Coverage 99.71 % of lines and 98.80 % of branches; mutants 30 of 30 and
+  18 of 20 in control logic, the survivors those listed in the testbench notes.
+
+A first release call from a clone of commit 63174c4, whose ``runs/signoff.csv`` still held the
+fourteenth pass's figures, was stopped after its ``corners`` check (14 checks had passed by
+then), because its record check would have failed on the excepted endpoints. The session that
+made it then ended before the second call, which ran in the next session.
+
+.. list-table:: Sign-off figures (record run; the static drop from the release run)
+   :header-rows: 1
+
+   * - Figure
+     - Fifteenth pass
+     - Fourteenth pass
+   * - Setup, slow, func and mbist
+     - +0.116 ns
+     - +0.140 ns
+   * - Setup, slow, shift and capture
+     - +1.826 ns
+     - +1.392 ns
+   * - Hold, fast, every mode
+     - +0.023 ns
+     - +0.049 ns
+   * - Hold, typical, every mode
+     - +0.063 ns
+     - +0.077 ns
+   * - Port skew, clock-pin slew
+     - 0.313 ns (``scan_clk1`` at slow; ``core_clk`` 0.300 ns), 79.4 ps
+     - 0.295 ns, 97.3 ps
+   * - Mean ``core_clk`` arrival, slow, typical, fast
+     - 2.840, 1.814, 1.250 ns
+     - 2.830, 1.807, 1.245 ns
+   * - Power, static drop
+     - 83.51 mW, 0.322 % (VSS; VDD 0.271 %)
+     - 82.59 mW, 0.316 %
+   * - Cell area, utilisation (sign-off's figure)
+     - 1,391,217 um2, 53.64 %
+     - 1,396,634 um2, 53.77 %
+   * - Wire length, vias
+     - 5,048,530 um, 641,705
+     - not kept in this record
+
+Worst paths, from the slack items of the record run's report
+(``build/signoff/record/report.json``)::
+
+    setup/func/slow_1p08V_125C: 0.11597 ns (at least 0), u_circle_solver.u_result_mult.p[11]$_DFF_P_/Q to u_circle_solver.error_q[8]$_DFF_P_/D
+    hold/func/fast_1p32V_m40C: 0.023378 ns (at least 0), u_input.in_data[186]$_DFF_P_/Q to u_input.g_slot[7].stereo_slot_q[7]$_DFF_P_/SCD
+    setup/shift/slow_1p08V_125C: 1.8264 ns (at least 0), core_rst_n to u_lr1.bist_en_q$_DFF_P_/D
+    hold/shift/fast_1p32V_m40C: 0.023357 ns (at least 0), u_input.in_data[186]$_DFF_P_/Q to u_input.g_slot[7].stereo_slot_q[7]$_DFF_P_/SCD
+
+mbist gives the same paths as func, and capture the same as shift. The worst hold path in every
+mode ends on a scan-data pin of the input stage, a path that func times too. An ECO round
+repairs hold to 0.03 ns, but runs only on a setup, hold or electrical miss. The third round
+left +0.023 ns at fast, which is no miss, so the later rounds did not repair it; the fourteenth
+pass's rounds had left +0.049 ns. Hold at fast is therefore 26 ps less than in release 1.2, and
+still met.
+
+Own checks
+----------
+
+``make -o build/aquifer_tf/eco2.odb -k checks`` on the seventh round's final database and
+netlist; every check passes and the target ends with status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, final netlist
+     - pass: 32 chains, 9,041 flops, 279 to 285 long, 14 of 14 macros idle
+   * - March C- BIST, final netlist
+     - pass: 14 macros pass the plain run and fail the inverted run
+   * - Four-state reset
+     - pass: trk_valid, reg_ack, reg_err and reg_rdata known from the end of reset
+   * - Utilization
+     - pass: 53.64 % (52 to 54), aspect 1.603
+   * - Clock trees
+     - pass: group means 40 ps apart, register tree 0.048 ns after group 3, macro branch
+       1.118 ns early (pins 1.064 to 1.161), worst detour 1.87 times its box
+       (``clknet_leaf_53_clock_tap_group3_upper_regs``), worst trunk 1.08
+       (``clock_trunk_group3_lower_net``), mean register arrival 2.840 ns
+   * - Hold-buffer share
+     - pass: 1.26 % (1,071 cells, 17,489 um2)
+   * - Scan targets
+     - pass: spread 2.15 %, groups 24.7 / 25.1 / 25.2 / 25.0 %
+   * - IR of the shift and MBIST loads
+     - pass: shift 0.135 % VDD, 0.149 % VSS (46.96 mW); MBIST 0.419 % VDD, 0.492 % VSS
+       (151.99 mW; VSS 0.615 % at 1.25 times the load)
+
+Not run or open
+---------------
+
+* ``make signoff`` did not run as one call on this layout, and no whole ``signoff`` run with
+  ``--record`` was made; the record run above (11 checks) and the release run stand in for it.
+* Rounds one and two ran with the old rebuffer rule and rounds three to seven with the new one,
+  in a build whose ECO stamps hold the older scripts. A build from an empty folder at commit
+  3d683b5 or later runs every round with the new rule and need not give the same cells; it was
+  not run.
+* Global route ends with 21 overflows in 20 gcells (``signoff/pending``); the detailed router
+  clears them.
+* The flow's antenna check left 1 net over the ratio after detailed routing; the ECO rounds'
+  antenna repair cleared it, and sign-off's ``antenna`` passes. The abstract carries no antenna
+  figures (integration notes).
+* Setup after repair (-0.431 ns) and at detailed route (-1.366 ns) was worse than in the
+  fourteenth pass, and the ECO rounds closed it; the cause of the loss was not traced.
+* The stages ran two to three times slower than in the fourteenth pass on this machine, with the
+  same flow and thread counts (cause not found).
+* CI dry runs (``.ci/run`` on a clean clone with an empty HOME) passed on commit 8ad2527 in
+  1,684 s and on commit 4223485 in 1,723 s; commit 3d683b5 changes only ECO stages, which CI
+  does not run, and the commits after 4223485 change only documents.

@@ -300,11 +300,11 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - fourteenth-pass
    * - fifteenth-pass
      - 21d646e
-     - ``make views`` from an empty folder in a clean worktree of commit 10c6833 (the output register's gate at reset); detailed route completed; the first ECO round stopped with EST-0104 after adding a far clock-sink buffer
-     - -0.431 after repair; -1.025 at global route; -1.366 routed (flow, extracted)
-     - -3.33 after repair; -14.39 at global route; -13.44 routed
-     - +0.011 (fast, flow, routed)
+     - ``make views`` from an empty folder in a clean worktree of commit 10c6833 (the output register's gate at reset), the ECO rounds mended (EST-0104 at 8ad2527, rebuffer runs at 3d683b5) and run seven times, finish, views and own checks; ``signoff run --only ... --record`` and ``signoff run --release`` from commit 4945e98
+     - -0.431 after repair; -1.025 at global route; -1.366 routed (flow, extracted); +0.116 after round three (flow, extracted) and at sign-off (func and mbist, slow)
+     - -3.33 after repair; -14.39 at global route; -13.44 routed; 0.00 at the end
+     - +0.023 (fast, every mode, signoff)
      - 21 in 20 gcells at the end
-     - 0 router violations; flow antenna check 1 net
-     - 2,212,234 with the macros after repair (53 %)
+     - 0 router violations; antenna passes; drc passes (3 of 3)
+     - 1,391,217 (53.64 %)
      - fifteenth-pass
