@@ -199,7 +199,10 @@ repair_design_all -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
 # Buffering can string one-load rebuffer cells along a path: 25 on u_line_fit.ss_ssz[1] to
 # nb_raw[12] in the eighth pass's third round, which then read -3.255 ns. As after placement,
-# the chains come out and their paths are mended by sizing.
+# the chains come out and their paths are mended by sizing. A pair stays: in the fifteenth
+# pass's first two rounds repair met the worst path (u_circle_solver.error_q[8]) with one pair,
+# and with the pair taken out sizing alone left -0.087 and -0.096 ns, so each round ended where
+# it began.
 remove_rebuffer_runs 3
 repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_buffering
 repair_hold 0.03

@@ -46,31 +46,75 @@ proc clock_root {iterm side} {
     return ""
 }
 
-# REBUFFER CHAINS
+# REBUFFER RUNS
 # Setup repair strings one-load buffers (rebuffer*) along some side paths, about 0.1 ns each,
-# up to 27 in a row in the second pass. Every rebuffer that feeds or is fed by another is taken
-# out.
-proc remove_rebuffer_chains {} {
+# up to 27 in a row in the second pass. A run is a set of rebuffer cells linked through their
+# nets; every cell of a run of at least the given length comes out. The repair stage takes out
+# runs of two or more; the ECO rounds only runs of three or more (flow/eco.tcl).
+proc remove_rebuffer_runs {least} {
     set block [ord::get_db_block]
-    set names {}
+    set cells [dict create]
     foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]]} {
-            continue
-        }
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        set linked 0
-        foreach iterm [concat [$input getITerms] [$output getITerms]] {
-            set other [$iterm getInst]
-            if {$other ne $inst && [string match rebuffer* [$other getName]]} {
-                set linked 1
-            }
-        }
-        if {$linked} {
-            lappend names [$inst getName]
+        if {[string match rebuffer* [$inst getName]]} {
+            dict set cells [$inst getName] $inst
         }
     }
-    puts "rebuffer chain cells removed: [llength $names]"
+    set links [dict create]
+    dict for {name inst} $cells {
+        set near {}
+        foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set other [[$iterm getInst] getName]
+                if {$other ne $name && [dict exists $cells $other]} {
+                    lappend near $other
+                }
+            }
+        }
+        dict set links $name $near
+    }
+    set seen [dict create]
+    set chosen [dict create]
+    set runs 0
+    set kept 0
+    dict for {name near} $links {
+        if {[dict exists $seen $name] || ![llength $near]} {
+            continue
+        }
+        set run {}
+        set stack [list $name]
+        dict set seen $name 1
+        while {[llength $stack]} {
+            set cell [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            lappend run $cell
+            foreach other [dict get $links $cell] {
+                if {![dict exists $seen $other]} {
+                    dict set seen $other 1
+                    lappend stack $other
+                }
+            }
+        }
+        if {[llength $run] >= $least} {
+            foreach cell $run {
+                dict set chosen $cell 1
+            }
+            incr runs
+        } else {
+            incr kept [llength $run]
+        }
+    }
+    # Taken out in the database's order of instances.
+    set names {}
+    foreach name [dict keys $cells] {
+        if {[dict exists $chosen $name]} {
+            lappend names $name
+        }
+    }
+    puts "rebuffer chain cells removed: [llength $names] in $runs runs of $least or more; kept in shorter runs: $kept"
+    # remove_buffers with no name would take out every buffer, the clock tree's too.
     if {[llength $names]} {
         remove_buffers {*}$names
     }

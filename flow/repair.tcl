@@ -23,7 +23,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 
 # Chains of rebuffer cells come out, and the paths they sat on are mended by sizing alone.
-remove_rebuffer_chains
+remove_rebuffer_runs 2
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_hold 0.05
 detailed_placement
