@@ -14,11 +14,13 @@ The picture is the final layout of the fifteenth pass (`build/aquifer_tf`), draw
 
 Release 1.3 is commit 4945e98: the block laid out from RTL 21d646e by the fifteenth pass
 (`runs/fifteenth-pass.rst`), whose flow, RTL and constraints are those of commit 3d683b5. The
-commits after 4945e98 change only documents (the reason text of `signoff/pending` among
-them). The layout was made by `make views` from an empty build folder in a clean worktree of
-commit 10c6833, ECO rounds one and two at commit 8ad2527 and rounds three to seven, the finish
-and the views at commit 3d683b5, then the own checks
-(`make -k checks`), a `signoff run --only ... --record` of eleven checks that wrote
+commits after 4945e98 change only documents (the reason text of `signoff/pending` among them),
+except 569a022, which makes the repair stage's and the ECO rounds' rebuffer rules one
+procedure; on the fifteenth pass's final database it chose the same cells as the old one, and
+no layout has been made with it yet. The layout was made by `make views` from an empty build
+folder in a clean worktree of commit 10c6833, ECO rounds one and two at commit 8ad2527 and
+rounds three to seven, the finish and the views at commit 3d683b5, then the own checks (`make
+-k checks`), a `signoff run --only ... --record` of eleven checks that wrote
 `runs/signoff.csv`, and `signoff run --release` from a clean clone of commit 4945e98
 (`build/signoff/release`, 8 jobs, 2,323 s to its last check):
 
