@@ -378,8 +378,9 @@ Not run or open
   ``--record`` was made; the record run above (11 checks) and the release run stand in for it.
 * Rounds one and two ran with the old rebuffer rule and rounds three to seven with the new one,
   in a build whose ECO stamps hold the older scripts. A build from an empty folder at commit
-  3d683b5 or later runs every round with the new rule and need not give the same cells; it was
-  not run.
+  3d683b5 or later runs every round with the new rule and need not give the same cells. Such a
+  build at commit 569a022 (``runs/rebuild-569a022.rst``) gave this pass's figures up to global
+  route and did not reach the ECO rounds.
 * Global route ends with 21 overflows in 20 gcells (``signoff/pending``); the detailed router
   clears them.
 * The flow's antenna check left 1 net over the ratio after detailed routing; the ECO rounds'

@@ -308,3 +308,13 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - 0 router violations; antenna passes; drc passes (3 of 3)
      - 1,391,217 (53.64 %)
      - fifteenth-pass
+   * - rebuild-569a022
+     - 21d646e
+     - ``make signoff`` from an empty folder in a clean clone of commit 569a022; stopped during detailed routing at the end of the session
+     - -0.431 after repair; -1.025 at global route (both as the fifteenth pass)
+     - -3.33 after repair; -14.39 at global route
+     - +0.046 after repair, +0.050 at global route (fast, flow)
+     - 21 in 20 gcells at the end
+     -
+     -
+     - rebuild-569a022

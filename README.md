@@ -16,11 +16,12 @@ Release 1.3 is commit 4945e98: the block laid out from RTL 21d646e by the fiftee
 (`runs/fifteenth-pass.rst`), whose flow, RTL and constraints are those of commit 3d683b5. The
 commits after 4945e98 change only documents (the reason text of `signoff/pending` among them),
 except 569a022, which makes the repair stage's and the ECO rounds' rebuffer rules one
-procedure; on the fifteenth pass's final database it chose the same cells as the old one, and
-no layout has been made with it yet. The layout was made by `make views` from an empty build
-folder in a clean worktree of commit 10c6833, ECO rounds one and two at commit 8ad2527 and
-rounds three to seven, the finish and the views at commit 3d683b5, then the own checks (`make
--k checks`), a `signoff run --only ... --record` of eleven checks that wrote
+procedure; on the fifteenth pass's final database it chose the same cells as the old one, and a
+rebuild at 569a022 from an empty folder gave the fifteenth pass's figures up to global route
+(`runs/rebuild-569a022.rst`; not finished). The layout was made by `make views` from an empty
+build folder in a clean worktree of commit 10c6833, ECO rounds one and two at commit 8ad2527
+and rounds three to seven, the finish and the views at commit 3d683b5, then the own checks
+(`make -k checks`), a `signoff run --only ... --record` of eleven checks that wrote
 `runs/signoff.csv`, and `signoff run --release` from a clean clone of commit 4945e98
 (`build/signoff/release`, 8 jobs, 2,323 s to its last check):
 
@@ -91,8 +92,9 @@ Open:
 * `make signoff` did not run as one call on the fifteenth pass, and no whole `signoff` run with
   `--record` was made on it; the eleven-check record run and the release run stand in for it.
   Its ECO rounds one and two ran with the older rebuffer rule, so a build from an empty folder
-  at the current commit need not give the same cells; that build was not run
-  (`runs/fifteenth-pass.rst`, Not run or open).
+  at the current commit need not give the same cells. That build (`runs/rebuild-569a022.rst`)
+  matched the fifteenth pass up to global route and was stopped during detailed routing at the
+  end of the session; its ECO rounds, sign-off and own checks have not run.
 * The test-mode hold stages take about 25 minutes each instead of one (an hour each on the
   fifteenth pass's slower machine), likely because the hold false paths between the registers
   of each tree name about 2,200 registers a side (not profiled) (`doc/design_review.rst`, Hold
