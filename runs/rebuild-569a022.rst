@@ -39,7 +39,9 @@ for its first half hour.
      - 3,034
      - 2,693
 
-Times are taken from the databases' modification times, so each includes the stage's reports.
+This run's times are taken from the databases' modification times, so each includes the
+stage's reports; the fifteenth pass's are those of its record, which does not say how they were
+measured, so the two columns compare only roughly.
 
 Against the fifteenth pass, from the stage logs:
 

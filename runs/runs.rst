@@ -310,7 +310,7 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      - fifteenth-pass
    * - rebuild-569a022
      - 21d646e
-     - ``make signoff`` from an empty folder in a clean clone of commit 569a022; stopped during detailed routing at the end of the session
+     - ``make signoff`` from an empty folder in a clean clone of commit 569a022; stopped during detailed routing so that the session could land its work
      - -0.431 after repair; -1.025 at global route (both as the fifteenth pass)
      - -3.33 after repair; -14.39 at global route
      - +0.046 after repair, +0.050 at global route (fast, flow)

@@ -93,10 +93,10 @@ Open:
   `--record` was made on it; the eleven-check record run and the release run stand in for it.
   Its ECO rounds one and two ran with the older rebuffer rule, so a build from an empty folder
   at the current commit need not give the same cells. That build (`runs/rebuild-569a022.rst`)
-  matched the fifteenth pass up to global route and was stopped during detailed routing at the
-  end of the session; its ECO rounds, sign-off and own checks have not run.
-* The test-mode hold stages take about 25 minutes each instead of one (an hour each on the
-  fifteenth pass's slower machine), likely because the hold false paths between the registers
+  matched the fifteenth pass up to global route and was stopped during detailed routing so that
+  the session could land; its ECO rounds, sign-off and own checks have not run.
+* The test-mode hold stages take about 25 minutes each instead of one (about an hour each in
+  the fifteenth pass and in its rebuild at 569a022), likely because the hold false paths between the registers
   of each tree name about 2,200 registers a side (not profiled) (`doc/design_review.rst`, Hold
   margin by tree in the test modes, with the other weaknesses found by reasoning).
 * The cell count is more than twice the requirements' estimate; the two solvers take most of
