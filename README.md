@@ -96,9 +96,10 @@ Open:
   matched the fifteenth pass up to global route and was stopped during detailed routing so that
   the session could land; its ECO rounds, sign-off and own checks have not run.
 * The test-mode hold stages take about 25 minutes each instead of one (about an hour each in
-  the fifteenth pass and in its rebuild at 569a022), likely because the hold false paths between the registers
-  of each tree name about 2,200 registers a side (not profiled) (`doc/design_review.rst`, Hold
-  margin by tree in the test modes, with the other weaknesses found by reasoning).
+  the fifteenth pass and in its rebuild at 569a022), likely because the hold false paths
+  between the registers of each tree name about 2,200 registers a side (not profiled)
+  (`doc/design_review.rst`, Hold margin by tree in the test modes, with the other weaknesses
+  found by reasoning).
 * The cell count is more than twice the requirements' estimate; the two solvers take most of
   it (`runs/trial-synthesis.rst`).
 * The ECO-mend findings still open in `doc/design_review.rst` (lead slew, test-mode hold after
