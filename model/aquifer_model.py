@@ -227,14 +227,16 @@ def fit_candidate(word, tables, width=16):
     hits = {s: hit_fields(tables, s, segment[s], pattern[s], time[s], width) for s in range(9)}
 
     # axial hits
+    # Hit coordinates before they are saturated to the datapath width, by superlayer.
+    unsaturated = {}
     points = []
     for s in AXIAL:
         code, delta, geometry = hits[s]
         gu = resize(geometry & 0xFFFF, width)
         gv = resize(geometry >> 16, width)
         half = 1 << (width - 3)
-        u = sat(gu - ((gv * delta + half) >> (width - 2)), width)
-        v = sat(gv + ((gu * delta + half) >> (width - 2)), width)
+        unsaturated[s] = (gu - ((gv * delta + half) >> (width - 2)), gv + ((gu * delta + half) >> (width - 2)))
+        u, v = (sat(value, width) for value in unsaturated[s])
         if mask >> s & 1:
             points.append((u, v, code))
     circle = line_solve(points, width, circle_scale(width))
@@ -257,7 +259,8 @@ def fit_candidate(word, tables, width=16):
         phi_hit = resize(geometry & 0xFFFF, width) + delta
         kz = signed(geometry >> 16, 16)
         dphi = phi_hit - phi0 - ((kappa * arc + (1 << 8)) >> 9)
-        z = sat((dphi * kz + (1 << (width - 3))) >> (width - 2), width)
+        unsaturated[s] = ((dphi * kz + (1 << (width - 3))) >> (width - 2),)
+        z = sat(unsaturated[s][0], width)
         z_values.append(z)
         if mask >> s & 1:
             points.append((arc, z, code))
@@ -274,6 +277,7 @@ def fit_candidate(word, tables, width=16):
         "tag": tag, "mask": mask, "kappa": kappa, "phi0": phi0, "z0": z0, "cot": cot,
         "res2d": res2d, "res3d": res3d, "ok2d": circle["ok"], "ok3d": circle["ok"] and line["ok"],
         "det2d": circle["det"], "det3d": line["det"], "arc_code": arc_code, "z": z_values,
+        "unsaturated": unsaturated,
         "kappa16": round16(kappa, width), "phi016": round16(phi0, width),
         "z016": sat(z0, 16), "cot16": round16(cot, width),
     }

@@ -42,13 +42,26 @@ COT_JITTER = 0.01
 SPECIAL_WIRE = 0
 SPECIAL_UV = {0: (8000, -1500), 2: (8000, -1500), 4: (8006, 700), 6: (8024, -300)}
 
+# SATURATED HITS
+# Wires 1 and 2 and drift time 255 of every superlayer hold made-up entries whose hit coordinate
+# leaves the datapath's range. Axial wires take (u, v) = (A, A) on wire 1 and (-A, -A) on wire 2
+# with a drift of A; the drift's sign, set by the left flag, chooses whether u or v overflows.
+# Stereo wires take azimuth and drift S and a stereo factor of S on wire 1 and -S on wire 2, so
+# z overflows upwards or downwards; the track's own azimuth at the superlayer is kept below
+# SATURATE_AZIMUTH so that z leaves the range at every width from 14 to 18.
+SATURATE_WIRES = (1, 2)
+SATURATE_TIME = 255
+SATURATE_AXIAL = 24000
+SATURATE_STEREO = 32767
+SATURATE_AZIMUTH = -0.3  # rad
+
 # RESIDUAL CARRIES
 CARRY_BITS = 4  # bits of a stereo term below the LSB of the 3D residual field
 CARRY_TRIALS = 20000
 
 RUNS = ("workload", "random", "close", "degenerate", "update")
 SEEDS = {"bundles": 11, "workload": 101, "random": 102, "close": 103, "degenerate": 104, "update": 105,
-         "carries": 106}
+         "carries": 106, "saturation": 107}
 
 
 def wire_azimuth(wire):
@@ -85,6 +98,11 @@ def geometry_field(superlayer, wire):
     if wire == SPECIAL_WIRE and superlayer in SPECIAL_UV:
         u, v = SPECIAL_UV[superlayer]
         return (field16(v) << 16) | field16(u)
+    if wire in SATURATE_WIRES:
+        sign = 1 if wire == SATURATE_WIRES[0] else -1
+        if superlayer in model.AXIAL:
+            return (field16(sign * SATURATE_AXIAL) << 16) | field16(sign * SATURATE_AXIAL)
+        return (field16(sign * SATURATE_STEREO) << 16) | field16(SATURATE_STEREO)
     azimuth = wire_azimuth(wire)
     radius = RADII[superlayer]
     if superlayer in model.AXIAL:
@@ -95,6 +113,8 @@ def geometry_field(superlayer, wire):
 
 
 def drift_field(superlayer, time):
+    if time == SATURATE_TIME:
+        return SATURATE_AXIAL if superlayer in model.AXIAL else SATURATE_STEREO
     return field16(time * drift_velocity(superlayer) / RADII[superlayer] * 2 ** 14)
 
 
@@ -317,6 +337,38 @@ def residual_carries(rng, bundles, tables, width):
         if not wanted:
             return candidates
     raise RuntimeError(f"no carry case found for lane and bit {sorted(wanted)}")
+
+
+def saturation_cases(rng, bundles, tables, width):
+    """Nine-hit candidates, each with one hit on a made-up entry whose coordinate saturates: u and
+    v of every axial superlayer upwards and downwards, and z of every stereo superlayer both ways.
+    The other hits follow a real track, so both fits stay good and the saturated value reaches
+    the track fields."""
+    limits = (-(1 << (width - 1)), (1 << (width - 1)) - 1)
+    candidates = []
+    for superlayer in range(9):
+        if superlayer in model.AXIAL:
+            # wire, left flag, coordinate index (0 for u, 1 for v), direction
+            plans = [(SATURATE_WIRES[0], 0, 1, 1), (SATURATE_WIRES[0], 1, 0, 1),
+                     (SATURATE_WIRES[1], 0, 1, -1), (SATURATE_WIRES[1], 1, 0, -1)]
+            choice = bundles
+        else:
+            plans = [(SATURATE_WIRES[0], 0, 0, 1), (SATURATE_WIRES[1], 0, 0, -1)]
+            choice = [b for b in bundles if b.crossing(superlayer)[0] < SATURATE_AZIMUTH]
+        for wire, left, index, direction in plans:
+            track = jitter(rng, rng.choice(choice))
+            candidate = Candidate(track, digitize(rng, track), 0x1FF, rng.randint(6, 9) - 1)
+            candidate.segment[superlayer] = wire
+            candidate.time[superlayer] = SATURATE_TIME
+            candidate.pattern[superlayer] = (LEFT_PATTERNS if left else RIGHT_PATTERNS)[0]
+            result = model.fit_candidate(candidate.word(), tables, width)
+            value = result["unsaturated"][superlayer][index]
+            reached = value > limits[1] if direction > 0 else value < limits[0]
+            if not (reached and result["ok3d"]):
+                raise RuntimeError(f"superlayer {superlayer} wire {wire} left {left}: coordinate {value} "
+                                   f"does not saturate at width {width}, or a fit fails")
+            candidates.append(candidate)
+    return candidates
 
 
 def run_close(rng, bundles):
@@ -602,6 +654,8 @@ def main():
         candidates = GENERATORS[run](random.Random(SEEDS[run]), bundles)
         if run == "random":
             candidates += residual_carries(random.Random(SEEDS["carries"]), bundles, full, width)
+        if run == "degenerate":
+            candidates += saturation_cases(random.Random(SEEDS["saturation"]), bundles, full, width)
         flags = model.accept_stream([c.gap for c in candidates])
         for index, (candidate, flag) in enumerate(zip(candidates, flags)):
             candidate.tag = index & 0x7F

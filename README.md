@@ -138,4 +138,4 @@ Python 3, and the sign-off command `signoff`, whose verdict SIGNOFF PASS is the 
 | `make check-address-map` | the interface document's table address map against the RTL decode, in simulation (also in `make ci`) |
 | `make checks` | the project's own checks on the final netlist and database (scan shift, MBIST, four-state reset, utilization, clock trees, hold-buffer share, scan targets, IR of the shift and MBIST loads) |
 | `make signoff` | the flow to the views, the whole `signoff` run and the own checks; hours, outside CI |
-| `python3 model/gen_cases.py --width 16` | regenerates `tests/cases/` |
+| `python3 model/gen_cases.py --width 14` | regenerates `tests/cases/` for FIT_WIDTH 14 |
