@@ -89,5 +89,5 @@ Not run
 
 Detailed routing, the seven ECO rounds, the finish, the views, the own checks and sign-off of
 this build. Whether the ECO rounds under one rule from the start give release 1.3's cells and
-slack is therefore still open; the databases up to global route are kept outside the tree for a
-later session.
+slack is therefore still open. The databases up to global route were kept outside the tree, but
+the next session's machine did not have them, so the rebuild has to start from an empty folder.

@@ -318,3 +318,13 @@ use ideal clocks, so hold is not yet meaningful. Area is standard-cell area with
      -
      -
      - rebuild-569a022
+   * - saturation-cases
+     - 21d646e
+     - the testbench's cases of commit de2282e (saturated hit coordinates): ``signoff`` lock, design, bench, coverage and mutants; gate-level bench on the synthesized netlist; the saturation limits set to zero in two clones; no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - saturation-cases

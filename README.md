@@ -15,10 +15,13 @@ The picture is the final layout of the fifteenth pass (`build/aquifer_tf`), draw
 Release 1.3 is commit 4945e98: the block laid out from RTL 21d646e by the fifteenth pass
 (`runs/fifteenth-pass.rst`), whose flow, RTL and constraints are those of commit 3d683b5. The
 commits after 4945e98 change only documents (the reason text of `signoff/pending` among them),
-except 569a022, which makes the repair stage's and the ECO rounds' rebuffer rules one
+except two. Commit 569a022 makes the repair stage's and the ECO rounds' rebuffer rules one
 procedure; on the fifteenth pass's final database it chose the same cells as the old one, and a
 rebuild at 569a022 from an empty folder gave the fifteenth pass's figures up to global route
-(`runs/rebuild-569a022.rst`; not finished). The layout was made by `make views` from an empty
+(`runs/rebuild-569a022.rst`; not finished). Commit de2282e adds 28 candidates with saturated hit
+coordinates to the testbench's `degenerate` run (RTL unchanged); the function checks below
+name the run of these cases, `saturation-cases` (`runs/saturation-cases.rst`), and the release
+ran the cases before it. The layout was made by `make views` from an empty
 build folder in a clean worktree of commit 10c6833, ECO rounds one and two at commit 8ad2527
 and rounds three to seven, the finish and the views at commit 3d683b5, then the own checks
 (`make -k checks`), a `signoff run --only ... --record` of eleven checks that wrote
@@ -48,16 +51,16 @@ names another.
 | Group trees | means within 100 ps at the slow corner | 40 ps routed | fifteenth-pass, `scripts/check_layout.tcl` |
 | Tree detours | no tree net but a trunk across rows M1 and M2; trunks at most 1.5 times their box | met: none across; the lower gap crossings at most 1.04 times their box, worst trunk 1.08 (`clock_trunk_group3_lower_net`); worst other tree net 1.87 times its box (`clknet_leaf_53_clock_tap_group3_upper_regs`, at most 2.0) | fifteenth-pass, `scripts/check_layout.tcl` |
 | Macro branch, register tree | macro branch 1.0 to 1.2 ns before the mean register arrival; register tree within 100 ps of group 3 | met: 1.118 ns (pins 1.064 to 1.161); register tree 0.048 ns after group 3, routed | fifteenth-pass, `scripts/check_layout.tcl` |
-| RTL against netlist, equivalence, structure, crossings, gate-level bench | `signoff` rtl, equiv, structure, crossings, gatesim | pass (7 of 7, 6 of 6, 7 of 7, 10 of 10, 22 of 22); rtl is not a full proof: 40 of 31,136 compare points of the lane squares rest on 20,000 random cycles | fifteenth-pass, release |
+| RTL against netlist, equivalence, structure, crossings, gate-level bench | `signoff` rtl, equiv, structure, crossings, gatesim | pass (7 of 7, 6 of 6, 7 of 7, 10 of 10, 22 of 22); rtl is not a full proof: 40 of 31,136 compare points of the lane squares rest on 20,000 random cycles. With the cases of de2282e the gate-level bench ran on the synthesized netlist alone (11 of 11 runs pass); the final netlist's did not run | fifteenth-pass, release; saturation-cases |
 | Scan shift, MBIST, reset in simulation | pass on the final netlist | pass: 32 chains of 279 to 285 shift, 14 macros pass March C- and fail with the invert bit, control outputs known after reset | fifteenth-pass, `scripts/gate_sim.py` |
 | Hold buffers | under 10 % of cell area | 1.26 % (1,071 cells, 17,489 um2; 1,315 cells in the fourteenth pass) | fifteenth-pass, `scripts/check_layout.tcl` |
 | Global route | no overflow | missed: 21 overflows in 20 gcells at the end, from the incremental routes after the first route, handed to the detailed router; 2,693 s | fifteenth-pass |
 | Detailed route, antennas | no violation | 0 violations; `signoff` antenna and routing pass (1 of 1, 6 of 6) | fifteenth-pass, release |
 | LVS | `signoff` lvs | pass (12 of 12), no opens or shorts; the SRAMs are the kit's black boxes | fifteenth-pass, release |
 | DRC | `signoff` drc | pass (3 of 3), 590 rules of the kit's deck on the final GDS; the SRAMs are the kit's black boxes, density not checked | fifteenth-pass, release |
-| Testbench | all runs pass on RTL | 15 of 15 `signoff` bench items (eleven runs, `track_reset` among them) on RTL 21d646e | fifteenth-pass, release |
-| Coverage | 90 % of lines and branches | 99.71 % lines, 98.80 % branches on RTL 21d646e | fifteenth-pass, release |
-| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % (30 of 30, 18 of 20) on RTL 21d646e | fifteenth-pass, release |
+| Testbench | all runs pass on RTL | 15 of 15 `signoff` bench items (eleven runs, `track_reset` among them) on RTL 21d646e with the cases of de2282e; 15 of 15 with the older cases in the release | saturation-cases, release |
+| Coverage | 90 % of lines and branches | 99.71 % lines, 99.40 % branches on RTL 21d646e with the cases of de2282e (98.80 % branches in the release) | saturation-cases, release |
+| Mutants | 85 % (all), 70 % (control) | 100 % and 90 % (30 of 30, 18 of 20) on RTL 21d646e, the same with either set of cases | saturation-cases, release |
 | Static IR drop | 1.6 % at the load per rail | `signoff` ir pass (2 of 2), 0.322 % VSS (3.86 mV) and 0.271 % VDD on the functional load of 83.51 mW; shift 0.135 % VDD / 0.149 % VSS (46.96 mW), MBIST 0.419 % VDD / 0.492 % VSS (151.99 mW) | fifteenth-pass, `scripts/ir_modes.tcl`, release |
 | Electrical | `signoff` electrical | met: slew, capacitance and fanout in every mode and corner (37 of 37) | fifteenth-pass, release |
 
@@ -75,7 +78,9 @@ register's clock gate only outside reset, so that `trk_data` holds while `trk_va
 when a core reset discards a due track; the testbench's run `track_reset` checks it
 (`runs/fifteenth-pass.rst`). The ECO rounds needed two mends of the flow for this layout
 (commits 8ad2527 and 3d683b5, `runs/fifteenth-pass.rst`, ECO rounds). `signoff/pending` keeps
-only the global-route overflow, a flow target.
+only the global-route overflow, a flow target. Release 1.3's sign-off ran the testbench's cases
+before commit de2282e; the cases with saturated hit coordinates added there pass on the RTL and
+on the synthesized netlist, and their run on the final netlist is open.
 
 No ECO script or metal-change patch belongs to one layout alone: the ECO rounds are stages of
 the flow (`flow/eco.tcl`, `flow/eco_mend.tcl`) and run on every pass.
@@ -86,6 +91,10 @@ track is due. Release 1.1 (commit 3c93855) is superseded too.
 
 Open:
 
+* The cases of commit de2282e (saturated hit coordinates) have not run at gate level on the
+  final netlist, nor in a `signoff run --release`: both need the layout, whose build folder
+  was not on this session's machine (`runs/saturation-cases.rst`, Not run). On the RTL and the
+  synthesized netlist they pass.
 * Global routing ends with 21 overflows in 20 gcells (41 in the fourteenth pass), which the
   detailed router clears; they come from the incremental routes after the first route
   (`signoff/pending`).
@@ -94,7 +103,8 @@ Open:
   Its ECO rounds one and two ran with the older rebuffer rule, so a build from an empty folder
   at the current commit need not give the same cells. That build (`runs/rebuild-569a022.rst`)
   matched the fifteenth pass up to global route and was stopped during detailed routing so that
-  the session could land; its ECO rounds, sign-off and own checks have not run.
+  the session could land; its ECO rounds, sign-off and own checks have not run, and its
+  databases are gone, so it has to start again from an empty folder.
 * The test-mode hold stages take about 25 minutes each instead of one (about an hour each in
   the fifteenth pass and in its rebuild at 569a022), likely because the hold false paths
   between the registers of each tree name about 2,200 registers a side (not profiled)
