@@ -47,6 +47,10 @@ with its own build folder.
 
 The two faulty clones were made for these runs only and are not kept.
 
+A CI dry run of commit 7b9b493 (``.ci/run`` in a clean clone with an empty ``HOME``) passed in
+918 s: bench 15 of 15, coverage 3 of 3, mutants 2 of 2, the early sign-off on the placed
+database and the floorplan and scan-target check.
+
 Not run
 -------
 
