@@ -43,7 +43,9 @@ with its own build folder.
        in the reference model with the fault put into its ``u``, ``v`` and ``z``
    * - the bench of a clone with ``SMALLEST`` all zero, new cases (``signoff --only bench``)
      - 14 of 15: ``degenerate`` fails with 16 track mismatches; with the old cases every run
-       of the same binary passes (seed 1), so this fault survived too
+       of the same binary passes (seed 1), so this fault survived too. The reference model
+       with this fault put into its ``u``, ``v`` and ``z`` changes 16 tracks, all 14
+       candidates with a coordinate below the range among them
 
 The two faulty clones were made for these runs only and are not kept.
 
